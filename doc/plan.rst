@@ -1,0 +1,440 @@
+==========================
+seaboard-xcorr design plan
+==========================
+
+seaboard-xcorr is the leakage-tag correlator of a cable-leakage field receiver.
+It takes one complex sample stream at 32 MS/s, tracks four tagged carriers in
+four copies of one hardened partition (``xcorr_part``), and reports the
+strength, Doppler bin and arrival delay of each leak on a 64-bit stream. It is
+built in IHP SG13G2 for a core clock of 117.5 MHz (8.51 ns). Ports and
+registers are specified in the interface document; this document specifies the
+function, the arithmetic, the time base, resets, modes and the floorplan.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level
+     - ``xcorr_top``
+   * - partition (one per carrier, index 0 to 3)
+     - ``xcorr_part``, instances ``u_part0`` to ``u_part3``
+   * - lag lanes per partition
+     - parameter ``LANES`` (16 planned, 12 to 24 allowed)
+   * - modes
+     - ``func``, ``shift``, ``mbist``
+   * - clocks
+     - ``clk`` (core), ``axi_clk`` (``clk`` divided by two),
+       ``axi_clk_out`` (``axi_clk`` forwarded to a port)
+
+Arithmetic conventions
+======================
+
+All values are two's complement unless called unsigned. ``rnd(x, k)`` is
+``(x + 2**(k-1)) >> k`` with an arithmetic shift, which rounds halves towards
+plus infinity. ``sat(x, m)`` limits ``x`` to the range ``-m`` to ``m``.
+
+Sine table
+----------
+
+The quarter table holds 65 entries, ``Q[j] = floor(32767 * sin(2*pi*j/256) + 0.5)``
+for ``j`` from 0 to 64. A phase index ``p`` of 8 bits gives
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``p``
+     - ``SIN[p]``
+   * - 0 to 64
+     - ``Q[p]``
+   * - 65 to 128
+     - ``Q[128 - p]``
+   * - 129 to 192
+     - ``-Q[p - 128]``
+   * - 193 to 255
+     - ``-Q[256 - p]``
+
+and ``COS[p] = SIN[(p + 64) mod 256]``. The carrier NCO and the Doppler phasors
+both use this table, indexed by the top eight bits of a 32-bit phase.
+
+Complex rotation
+----------------
+
+Rotating a sample ``(I, Q)`` by a phase index ``p`` with a shift ``k`` gives
+
+* ``I' = rnd(I * COS[p] + Q * SIN[p], k)``
+* ``Q' = rnd(Q * COS[p] - I * SIN[p], k)``
+
+which multiplies by ``exp(-j * 2*pi * p/256)`` scaled by ``32767 / 2**k``.
+
+Data path
+=========
+
+The core clock gives 117.5 / 32 = 3.67 cycles per ingress sample and 29.375
+cycles per decimated sample. Every unit below runs on ``clk``.
+
+Ingress (top)
+-------------
+
+A sample is accepted in a cycle where ``in_valid`` and ``in_ready`` are both
+high. ``in_i``, ``in_q``, ``in_valid`` and ``time_mark`` are registered at the
+west edge and carried east in a register pipeline with the same number of stages
+to every partition. ``in_ready`` is driven from a flop. It is high when the core
+is out of reset, no memory test runs and every partition reports room in its
+sample ring.
+
+A time mark sampled at clock edge *t* reaches the ``restart`` input of every
+partition in the cycle that ends at edge *t* + 4, together with the sample
+accepted at edge *t*, if any. The mark belongs to that sample or, where no
+sample was accepted at edge *t*, to the next sample accepted. This latency is
+fixed and equal for all four partitions (requirement: at most five cycles).
+
+Carrier NCO and mixer (partition)
+---------------------------------
+
+The NCO holds a 32-bit phase ``theta``, zero after reset. Each accepted sample
+``(I, Q)`` is mixed with ``p = theta[31:24]`` and shift 15, giving a 17-bit
+result (at most 46,341 in magnitude), and then ``theta`` advances by the
+carrier's ``NCO_FREQ`` register, modulo ``2**32``. A write to ``NCO_FREQ``
+applies from the next accepted sample; the phase is never reset by a mark or a
+realignment.
+
+Decimator (partition)
+---------------------
+
+A three-stage CIC filter decimates by eight. Accepted samples are grouped into
+slots. A slot closes after its eighth sample, or just before a marked sample
+when the slot holds at least one sample, so a mark always opens a new slot with
+the marked sample. Each closed slot yields one decimated sample.
+
+* Integrators: ``A1 += x``, ``A2 += A1``, ``A3 += A2`` for every accepted
+  sample, 26 bits each, wrapping.
+* At each slot close, the combs take ``A3`` (as it stands after the slot's last
+  sample): ``C1 = A3 - A3_prev``, ``C2 = C1 - C1_prev``, ``C3 = C2 - C2_prev``,
+  26 bits each, wrapping, where ``_prev`` is the value at the previous close.
+* Output: ``y = sat(rnd(C3, 9), 32767)`` for each of I and Q.
+
+The gain is ``8**3 = 512``, so full-scale input gives at most
+``46,341 * 512 < 2**25``, and 26 bits hold every comb value exactly. A slot that
+a mark shortens spans fewer than eight samples, and the three outputs that
+follow it are formed over uneven spans. They are computed by the same formulas,
+so they are deterministic and still cannot overflow, but their filter response
+is distorted. With a 64-segment template that touches 3 of 8,192 chips.
+
+All registers of the decimator are zero after reset. The top counts slots with
+the same rule, so that slot *k* since reset is decimated sample *k* in every
+partition, and its sample ring address is ``k mod 512``.
+
+Sample ring (partition, 512x32)
+-------------------------------
+
+Decimated sample *k* is written once to ring address ``k mod 512`` as
+``{I[15:0], Q[15:0]}``. Segment *s* starting at slot ``a`` needs samples
+``a`` to ``a + 382``. The partition lowers ``smp_ready`` while the distance
+from the oldest start still needed (the segment being correlated, else the head
+of the descriptor queue) to the next write is 504 or more, which leaves eight
+slots (64 ingress samples) for samples already in flight.
+
+Lag lanes (partition)
+---------------------
+
+For a segment that starts at slot ``a`` with template segment index ``t``, the
+lanes compute for each lag ``l`` from 0 to 255
+
+``S[l] = sum over n = 0..127 of c[n] * x[a + n + l]``
+
+where ``x`` is the decimated sample and chip ``c[n]`` is +1 where bit
+``n mod 16`` of template word ``8*t + n/16`` is 1, and -1 where it is 0. A
+segment starts once sample ``a + 382`` is in the ring. The lags are taken in
+passes of ``LANES`` consecutive lags; a pass reads the ring once per step,
+shifts the sample into a register of ``LANES`` samples and adds or subtracts it
+in each lane. Each component of ``S`` needs 23 bits: ``128 * 32767 < 2**22``.
+A pass costs 128 steps plus ``LANES`` cycles of fill and flush, so with 16 lanes
+a segment takes about ``16 * 148 = 2,368`` cycles, or 18.5 cycles per decimated
+sample against 29.375 available.
+
+Rotate and accumulate (partition)
+---------------------------------
+
+Each segment carries four Doppler phasors ``p_h`` (``h`` from 0 to 3) in its
+descriptor. For each lag ``l`` and hypothesis ``h`` the rotated sum is
+``R = rotate(S[l], p_h)`` with shift 22 (15 for the phasor's scale and 7 more).
+Its components are at most ``ceil(5,931,356 * 32767 / 2**22) = 46,339``, so 31,250
+segments add up to at most ``1,448,093,750 < 2**31``, and the 32-bit
+accumulator never wraps.
+
+The coherent accumulator holds 1,024 complex words, ``{I[31:0], Q[31:0]}``, in
+two 512x64 SRAMs: hypotheses 0 and 1 in ``acc0`` and 2 and 3 in ``acc1``, at
+address ``{l[7:0], h[0]}``. For each lag and hypothesis, in the order lag 0 to
+255 and within a lag hypothesis 0 to 3:
+
+* in a segment that is not the first of its integration, the word becomes
+  ``old + R``;
+* in the first segment of an integration, the word becomes ``R``; where the
+  segment's dump flag is set, ``old`` is sent first on the dump stream.
+
+A word is updated once per segment, and about 2,300 cycles pass between two
+updates of one word, so no bypass is needed.
+
+Segment descriptors (partition)
+-------------------------------
+
+Each segment is announced by a descriptor (``dop_`` ports): its start slot
+``a mod 512``, template segment index, integration segment index, first and dump
+flags and four phasors. The partition queues up to four descriptors and takes
+them in order. Pushing into a full queue drops the descriptor and pulses
+``sts_overflow``. A descriptor whose integration segment index is neither 0 with
+the first flag set nor one more than the previous one pulses ``sts_order``; it
+is still processed. ``realign`` empties the queue, stops the segment being
+correlated and any dump in progress, and the partition is ready for a new
+descriptor within 32 cycles.
+
+Time base (top)
+---------------
+
+The time base counts accepted samples and slots by the decimator's rule. While
+``CTRL.ENABLE`` is low it announces nothing. The first mark after enable realigns
+(below).
+
+Segments of a template start every 128 slots after the template's start. The
+expected start of the next template is ``T = start + 128 * TEMPLATE_LEN``.
+
+* A mark at slot ``m`` with ``T - 16 <= m <= T + 16`` re-aligns: the next
+  template starts at ``m``. Its first segment is announced at ``m``. The
+  integration goes on, so its segment numbering continues.
+* Where no mark comes by ``T + 16``, the template wraps: its first segment
+  starts at ``T`` and is announced at ``T + 16`` with start slot ``T``, and
+  ``MISSED_MARKS`` counts one.
+* Any other mark realigns: the current integration is abandoned and not
+  dumped, ``realign`` goes to every partition with the marked sample, and a new
+  integration starts at ``m`` with template segment 0.
+
+The announcement at ``T`` is held until ``T + 16``, because until then a late
+mark cannot be told from a missing one. Samples are never lost by the hold: the
+previous segment, still queued, keeps the ring from being overwritten.
+
+An integration holds ``INTEG_LEN`` consecutive segments (2 to 31,250). The first
+integration after a realignment starts at the mark; each later one starts with
+the segment after the previous one ends. Integrations are numbered from 0 after
+each realignment, modulo ``2**16``.
+
+The Doppler phase of hypothesis ``h`` is 0 in the first segment of an
+integration and advances by ``DOPPLER_STEP[h]``, modulo ``2**32``, in each later
+segment. The descriptor carries ``p_h = phase[31:24]`` as ``{COS, SIN}``.
+
+Validity of results
+-------------------
+
+An integration is valid unless one of these events comes between its first
+segment's announcement and the first word of its dump: a reset, a realignment,
+a memory test, a write to ``TEMPLATE_LEN``, ``INTEG_LEN``, ``DOPPLER_STEP`` or
+``CTRL``, or, for one carrier only, a write to that carrier's ``NCO_FREQ`` or
+template. The first segment of integration *i* + 1 carries the dump flag of
+integration *i* as it stands then; an integration that is already invalid is
+not dumped. One that becomes invalid after that but before the first word of
+its dump is dumped and discarded by the magnitude unit. An event after the
+first word of the dump does not touch that integration, since its last segment
+has then been accumulated.
+
+Magnitude and noise floor (top)
+-------------------------------
+
+One magnitude unit per carrier takes that partition's dump, at most one word per
+cycle. A dump is taken only from a word flagged ``dmp_first``; words without a
+taken first word are ignored. For each word
+
+``M = min(2**30 - 1, max(|I|, |Q|) + (min(|I|, |Q|) >> 1))``
+
+with ``|I|`` and ``|Q|`` as 32-bit unsigned values. For each lag the unit keeps
+the largest ``M`` of the four hypotheses and its bin ``h`` (the lowest ``h`` on
+a tie), writes ``{h[1:0], M[29:0]}`` to the magnitude SRAMs at carrier and lag,
+and adds ``M`` into a 38-bit noise-floor sum ``NF`` (``256 * (2**30 - 1) < 2**38``).
+A realignment cuts a dump short: the unit returns to waiting for a first word and
+the partial dump is discarded. A dump that is discarded is not searched.
+
+Peak search and report (top)
+----------------------------
+
+After the 256th lag of a taken dump, carrier ``c`` is searched, unless its
+previous list has not been fully sent, in which case the result is dropped and
+``DROPPED_RESULTS`` counts one. A search reads lags 0 to 255 and computes
+``THR = (NF * THRESHOLD) >> 12``, the noise-floor mean times ``THRESHOLD / 16``.
+Lag ``l`` is a peak when
+
+* ``M[l] > THR``, and
+* ``l = 0`` or ``M[l] > M[l-1]``, and
+* ``l = 255`` or ``M[l] >= M[l+1]``.
+
+The list keeps the eight strongest peaks, by ``M`` descending and, for equal
+``M``, by lag ascending. Searches of different carriers run one at a time in the
+order that their dumps end (lowest carrier first for dumps that end in the same
+cycle), and each list is sent whole on the report stream, entry 0 first. An
+empty list sends nothing. The search of all four carriers takes about 1,100
+cycles, well inside the two segments (7,520 cycles) of the shortest integration,
+so the search ends before the next dump writes the magnitude SRAMs.
+
+Throughput
+----------
+
+The workload offers one sample every 3.67 cycles (64 samples in 235 cycles) and
+must be accepted without back-pressure, 32.0 MS/s or more.
+
+Clocks
+======
+
+``clk`` is 117.5 MHz (8.51 ns) in ``func`` and ``mbist`` and 25 MHz (40 ns) in
+``shift``. ``axi_clk`` is ``clk`` through a clock gate (``sg13g2_slgcp_1``)
+whose enable is high in alternate cycles; the SDC creates it as a generated
+clock, divided by two, on the gate's output. It is forwarded through a buffer
+to ``axi_clk_out`` on the east edge, and the AXI port delays are taken against
+that pin. Paths between ``clk`` and ``axi_clk`` are timed as synchronous paths.
+
+The divider flop is set (enable low, ``axi_clk`` stopped) only while both
+resets are asserted, so a reset of one domain alone never stops, shortens or
+shifts ``axi_clk``. After the set ends, ``axi_clk`` rises at the second rising
+edge of ``clk`` and every second edge after it. In test mode the gate's test
+enable is high, so ``axi_clk`` is ``clk`` and every flop shifts on ``clk``.
+
+Resets
+======
+
+Both resets are active low and enter through synchronizers of two flops on
+``clk``, for both edges, followed by one more flop that drives the domain's
+reset, so each domain enters and leaves reset on a clock edge, three cycles
+after its input. The synchronizer's output warns the other domain one cycle
+ahead, so that neither domain acts on a request from a domain that is about to
+be cleared. In test mode both synchronizers are bypassed and ``rst_n`` drives
+the resets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - behaviour
+   * - ``rst_n``
+     - core, both levels
+     - 8 ``clk`` cycles
+     - Clears all core logic. ``in_ready``, ``rpt_valid`` and the AXI ready
+       signals are low while the core domain is in reset, from the third
+       edge after ``rst_n`` falls to the third edge after it rises. An AXI access that the slave accepted
+       and that is not finished is answered with SLVERR. Marks are ignored and
+       the next enable starts unaligned.
+   * - ``s_axi_aresetn``
+     - AXI
+     - 8 ``clk`` cycles (4 ``axi_clk`` cycles)
+     - Clears the AXI slave alone. An access that the core has taken completes
+       there and its response is dropped. The core's registers keep their
+       values.
+
+The lengths cover the synchronizer and its extra flop (three cycles), the bridge's handshake (two
+``axi_clk`` cycles) and a margin. Both asserted together for the same length
+also clear the clock divider. After either reset ends, the first access is
+accepted in the first cycle that the slave raises its ready signals.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+     - ``clk`` 8.51 ns, ``axi_clk`` and ``axi_clk_out`` 17.02 ns
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
+     - ``clk`` 40 ns
+   * - ``mbist``
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+     - ``clk`` 8.51 ns, ``axi_clk`` and ``axi_clk_out`` 17.02 ns
+
+Every flop is a scan flop, and every clock gate is ``sg13g2_slgcp_1`` behind
+the wrapper ``xcorr_clock_gate``. Each level has eight scan chains; top-level
+chain *k* runs through the top's segment *k* and then chain *k* of ``u_part0``
+to ``u_part3``.
+
+Memory test
+-----------
+
+With ``mbist_en`` high when the core reset ends, the controller runs March C-
+on all 18 macros at once through their BIST ports: up (w0); up (r0, w1); up (r1,
+w0); down (r0, w1); down (r1, w0); up (r0), with all-zero and all-one
+backgrounds and full bit masks. The partitions compare their own read data and
+keep a sticky fail bit per macro; the top does the same for the two magnitude
+SRAMs. ``mbist_done`` rises when the test ends and stays high, with
+``mbist_fail`` valid, until ``mbist_en`` falls or the core is reset. While
+``mbist_en`` is high, ``in_ready`` is low and the time base is idle; afterwards
+the time base starts unaligned. ``A_BIST_EN`` changes only with every enable of
+the macro low in the cycle before and after. The test takes ``10 * 512`` cycles
+plus about 20.
+
+SRAMs
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count and place
+   * - sample ring
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - one per partition
+   * - template
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - one per partition
+   * - coherent accumulator
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - two per partition
+   * - lag magnitude
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - two at the top
+
+Each macro stands behind a wrapper (``xcorr_sram_512x16``, ``xcorr_sram_512x32``,
+``xcorr_sram_512x64``). The slow-corner clock-to-output is 6.25 to 6.56 ns, so
+read data goes straight into a flop placed at the pin row. ``A_DLY`` is tied
+high and ``A_BIST_CLK`` is on the clock net of ``A_CLK``. The input hold times
+are large (about 1.0 ns on ``A_DIN`` and 0.9 ns on ``A_ADDR`` at the slow
+corner), so the clock tree clocks every macro about 0.75 ns ahead of the flops
+around it at the slow corner; that also gives the read path its margin.
+
+Floorplan
+=========
+
+The partition is a 1.5:1 portrait rectangle at 52% utilization, with its pins on
+the south edge. From the south edge up it holds the pin row with the front end,
+configuration and lanes; the ring and template in R0 with their pins facing down
+to the lanes; one accumulator mirrored (MX) with its pins facing up; the
+rotate-and-accumulate band; and the other accumulator in R0 at the north edge
+with its pins facing down. The macros are flush with the west edge, and the
+column east of them carries lane sums north and dump data south. The first sizes
+are derived from the trial synthesis in the run records.
+
+The top places the four partitions in a row from west to east with channels of
+40 um (at most 60 um), above a strip of top logic along the south edge. The
+strip holds the ingress and time base at its west end, a magnitude unit below
+each partition, the magnitude SRAMs near the middle, and the peak lists, report
+and AXI interface at its east end. The clock pin is at the middle of the south
+edge. The partition outline is its core plus 10 um, and the die adds 30 um a
+side.
+
+Power
+=====
+
+The partition grid has Metal1 rails, Metal5 straps that also cross the SRAMs'
+Metal4 supply pins, and TopMetal1 straps whose shapes are the partition's supply
+pins. The top grid has TopMetal1 and TopMetal2; over a partition only TopMetal2
+belongs to the top. The magnitude SRAMs get a macro grid of their own, and
+``VDDARRAY!`` joins VDD at both levels. Each rail has six taps on TopMetal2,
+three on the north edge and three on the south. The drop limit of 2% at 1.25
+times the peak workload is 1.6% at the workload, shared as 0.5% in the partition
+and 1.1% at the top. The electromigration limit of 60% of the DC limit at 1.25
+times peak current is 48% at peak current, where peak current is the larger of
+the workload and the memory test.

@@ -1,0 +1,24 @@
+module xcorr_reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic warn_n,
+  output logic reset_out_n
+);
+
+  logic stage1;
+  logic stage2;
+  logic stage3;
+
+  // both edges pass through the two-flop synchronizer, so the domain enters and
+  // leaves reset on an edge; the extra flop lets warn_n lead the reset by a cycle
+  always_ff @(posedge clk) begin
+    stage1 <= reset_in_n;
+    stage2 <= stage1;
+    stage3 <= stage2;
+  end
+
+  assign warn_n = test_mode ? reset_in_n : stage2;
+  assign reset_out_n = test_mode ? reset_in_n : stage3;
+
+endmodule
