@@ -204,12 +204,14 @@ Registers
      - ``TEMPLATE_LEN``
      - RW
      - 64
-     - bits 6:0, segments per template; writes are clamped to 1 to 64
+     - bits 6:0, segments per template; the written bits 6:0 are clamped
+       to 1 to 64
    * - 0x000C
      - ``INTEG_LEN``
      - RW
      - 2
-     - bits 14:0, segments per integration; writes are clamped to 2 to 31,250
+     - bits 14:0, segments per integration; the written bits 14:0 are
+       clamped to 2 to 31,250
    * - 0x0010
      - ``THRESHOLD``
      - RW

@@ -110,11 +110,14 @@ slots. A slot closes after its eighth sample, or just before a marked sample
 when the slot holds at least one sample, so a mark always opens a new slot with
 the marked sample. Each closed slot yields one decimated sample.
 
-* Integrators: ``A1 += x``, ``A2 += A1``, ``A3 += A2`` for every accepted
-  sample, 26 bits each, wrapping.
+* Integrators: ``A1 += x``, then ``A2 += A1``, then ``A3 += A2`` for every
+  accepted sample, 26 bits each, wrapping, where each stage adds the value that
+  the stage before it has just taken. A step input of 1000 therefore gives the
+  outputs 234, 891 and 1000.
 * At each slot close, the combs take ``A3`` (as it stands after the slot's last
   sample): ``C1 = A3 - A3_prev``, ``C2 = C1 - C1_prev``, ``C3 = C2 - C2_prev``,
-  26 bits each, wrapping, where ``_prev`` is the value at the previous close.
+  26 bits each, wrapping, where ``_prev`` is the value at the previous close
+  and each comb takes the value that the comb before it has just formed.
 * Output: ``y = sat(rnd(C3, 9), 32767)`` for each of I and Q.
 
 The gain is ``8**3 = 512``, so full-scale input gives at most
@@ -219,7 +222,9 @@ previous segment, still queued, keeps the ring from being overwritten.
 An integration holds ``INTEG_LEN`` consecutive segments (2 to 31,250). The first
 integration after a realignment starts at the mark; each later one starts with
 the segment after the previous one ends. Integrations are numbered from 0 after
-each realignment, modulo ``2**16``.
+each realignment, modulo ``2**16``. Marks while ``ENABLE`` is low still open a
+slot, so the NCO, the decimator and the slot count run whether or not the time
+base is enabled.
 
 The Doppler phase of hypothesis ``h`` is 0 in the first segment of an
 integration and advances by ``DOPPLER_STEP[h]``, modulo ``2**32``, in each later
@@ -271,7 +276,9 @@ Lag ``l`` is a peak when
 The list keeps the eight strongest peaks, by ``M`` descending and, for equal
 ``M``, by lag ascending. Searches of different carriers run one at a time in the
 order that their dumps end (lowest carrier first for dumps that end in the same
-cycle), and each list is sent whole on the report stream, entry 0 first. An
+cycle), and each list is sent whole on the report stream, entry 0 first. The
+order between carriers is therefore free, and the order within a carrier is
+fixed. A report carries the number of the integration that was dumped. An
 empty list sends nothing. The search of all four carriers takes about 1,100
 cycles, well inside the two segments (7,520 cycles) of the shortest integration,
 so the search ends before the next dump writes the magnitude SRAMs.
@@ -438,3 +445,9 @@ times the peak workload is 1.6% at the workload, shared as 0.5% in the partition
 and 1.1% at the top. The electromigration limit of 60% of the DC limit at 1.25
 times peak current is 48% at peak current, where peak current is the larger of
 the workload and the memory test.
+
+The partitions' TopMetal1 straps carry current between the top's TopMetal2
+straps and the partitions' Metal5, which neither level's own analysis sees. A
+flat drop and electromigration run of the whole grid, fed at the six taps per
+rail and loaded with the four partitions' currents, must therefore also meet
+1.6% and 48%.

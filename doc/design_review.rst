@@ -1,0 +1,139 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work began, against the requirements alone,
+by reviewers who had no part in it. Each finding gives a concrete failing case.
+A second review of the plan added the cases S1 to S6. The table keeps each
+finding that held, the change that answers it, and the test or run that covers
+it. Test names are runs of the top-level testbench (``+test=NAME``) or project
+scripts; rows whose covering check does not exist yet say so and stand in the
+pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - No port carried ``axi_clk``. An AXI master on its own divide-by-two of
+       ``clk`` is in the opposite phase after about half of all resets, leaving
+       1.2 ns for the inputs.
+     - high
+     - ``axi_clk`` is forwarded as ``axi_clk_out`` and the AXI budgets are taken
+       at that pin. The divider is set only while both resets are asserted.
+     - bench runs ``reset_core``, ``reset_axi`` and ``reset_both`` (phase of
+       ``axi_clk_out``); SDC checked by the early sign-off run
+   * - R2
+     - ``rst_n`` alone in mid-access loses a write that the slave handed to the
+       core, and the slave hangs until ``s_axi_aresetn``.
+     - high
+     - While the core is in reset the slave accepts nothing and answers an
+       accepted access with SLVERR. A reset of one domain alone never touches
+       ``axi_clk``.
+     - bench runs ``reset_core``, ``reset_axi``, ``reset_both``
+   * - R3
+     - Integrations counted from the last mark never end with 64-segment
+       templates and one-second integrations.
+     - high
+     - Integrations are counted in segments by the time base, independent of
+       marks.
+     - bench run ``longint``
+   * - R4
+     - Mark intervals of 65,535 or 65,537 samples slip the segment count, and a
+       mark in mid-segment splits a segment.
+     - high
+     - Numbering is in slots, a mark within 16 slots only re-aligns, and each
+       segment is announced by a tagged descriptor with its start slot.
+     - bench run ``marks``
+   * - R5
+     - The first integration after a reset dumps power-up contents, after a
+       memory test zeros, and a configuration change gives a mixed result.
+     - medium
+     - An integration that a reset, realignment, memory test or configuration
+       write touched is neither dumped nor reported.
+     - bench runs ``reset_core`` (first result after reset), ``axi``
+       (configuration write in mid-integration)
+   * - R6
+     - Full-scale input overflows the mixer, the lane sums, the accumulator and
+       the magnitude word.
+     - medium
+     - Widths derived in the plan: 17-bit mixer output, saturated decimator,
+       shift of 7 before the 32-bit add, 30-bit saturated magnitude, 38-bit
+       noise floor.
+     - bench run ``tag`` (full scale) against the reference model; model unit
+       tests
+   * - R7
+     - SRAM input hold of about 1.0 ns at the slow corner fails on 424 macro
+       inputs a partition with a balanced tree.
+     - medium
+     - The tree clocks every macro about 0.75 ns ahead of its flops.
+     - not yet covered: clock tree synthesis and hold sign-off are later work
+       (pending)
+   * - R8
+     - Straps sized for the workload's current run near 180% of the DC limit
+       during the memory test.
+     - medium
+     - Peak current is the larger of the workload and the memory test.
+     - not yet covered: the electromigration script is later work (pending)
+   * - R9
+     - The magnitude SRAMs' Metal4 supply pins were left unconnected at the
+       top.
+     - medium
+     - A macro grid of their own, with ``VDDARRAY!`` joined to VDD.
+     - top-level power grid stage and the early sign-off run (supply checks)
+   * - R10
+     - The die estimate left no room for partition margins, pins or trunks.
+     - medium
+     - Partition outline is its core plus 10 um; the die adds 30 um a side.
+     - floorplan check script on the placed top
+   * - S1
+     - A restart that waits for the next slot boundary varies its latency by up
+       to 29 cycles, about 75 m of ranging.
+     - high
+     - A mark opens a new slot at the marked sample; the decimator's outputs
+       around the shortened slot are specified, and the restart latency is
+       fixed at four cycles to the partition.
+     - restart-latency assertion in the top; bench run ``marks`` with marks off
+       the slot grid
+   * - S2
+     - An asynchronous clear of one domain lets the other capture a half-cleared
+       request.
+     - high
+     - Both edges of each reset pass through flops on ``clk``; the other domain
+       ignores the bridge from one cycle before the clear.
+     - bench runs ``reset_core``, ``reset_axi``, ``reset_both`` (reset in each
+       cycle of a transfer)
+   * - S3
+     - The dump flag is fixed before the previous integration has finished, so
+       a configuration write in that window is reported as valid.
+     - high
+     - Validity is kept per carrier until the first word of the dump; the
+       magnitude unit discards a dump that became invalid.
+     - bench run ``axi`` (write between the announcement and the dump)
+   * - S4
+     - A late mark arrives after the wrapped segment has been announced, so 120
+       samples count twice.
+     - high
+     - The announcement at the expected start is held until the mark arrives or
+       16 slots pass; the descriptor carries its start slot.
+     - bench run ``marks`` (late by one and by eight slots)
+   * - S5
+     - A realignment during a dump leaves the magnitude unit part-way through
+       its lags, and later lags are misnumbered.
+     - medium
+     - ``dmp_first`` marks the first word; a cut dump is discarded and never
+       searched.
+     - bench run ``marks`` (mark outside the window during a dump)
+   * - S6
+     - Current along the partitions' TopMetal1 straps is missing from both
+       levels' supply analysis.
+     - medium
+     - A flat drop and electromigration run of the whole grid from the six taps
+       per rail, with the four partitions' grids and currents, held to 1.6% and
+       48%.
+     - not yet covered: the flat supply run is later work (pending)
