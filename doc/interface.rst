@@ -321,16 +321,20 @@ Requests that meet on one resource
 Clock and reset at the AXI ports
 ================================
 
-The AXI master must run on ``axi_clk_out``. While both resets are asserted,
-``axi_clk_out`` is low. After that, it rises at the second rising edge of
-``clk`` and every second edge after it; a reset of one domain alone never
-changes it.
+The AXI master must run on ``axi_clk_out``, which is ``clk`` divided by two.
+Where both resets are first sampled low at the rising edge F of ``clk``,
+``axi_clk_out`` rises for the last time at or before F + 4 and then stays low.
+Where either reset is then first sampled high at edge E, it rises at E + 4 and
+at every second edge after it. A reset of one domain alone never changes it.
 
 Partition ports
 ===============
 
 Every partition port lies on the south edge and is a scalar or packed vector.
-Every input is registered on entry, and every output comes from a flop.
+Every output comes from a flop. Every input is registered on entry except
+``dmp_ready``, which steers the dump register directly so that a word can
+transfer in every cycle, and the scan and test inputs, which must reach the
+flops in the same cycle.
 
 .. list-table::
    :header-rows: 1

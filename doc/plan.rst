@@ -301,8 +301,12 @@ that pin. Paths between ``clk`` and ``axi_clk`` are timed as synchronous paths.
 
 The divider flop is set (enable low, ``axi_clk`` stopped) only while both
 resets are asserted, so a reset of one domain alone never stops, shortens or
-shifts ``axi_clk``. After the set ends, ``axi_clk`` rises at the second rising
-edge of ``clk`` and every second edge after it. In test mode the gate's test
+shifts ``axi_clk``. The set waits one cycle after both synchronized resets are
+asserted, so the AXI slave still sees an edge with its reset asserted. Counted
+at the ports: where both resets are first sampled low at edge F, ``axi_clk``
+gives its last rising edge at or before F + 4; where either reset is then first
+sampled high at edge E, ``axi_clk`` rises at E + 4 and at every second edge
+after it. In test mode the gate's test
 enable is high, so ``axi_clk`` is ``clk`` and every flop shifts on ``clk``.
 
 Resets
