@@ -1,0 +1,228 @@
+module xcorr_mag_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         mbist_active,
+
+  input  logic [3:0]   write_valid,
+  input  logic [31:0]  write_lag,
+  input  logic [127:0] write_data,
+  output logic [3:0]   write_grant,
+
+  input  logic         search_valid,
+  input  logic [1:0]   search_carrier,
+  input  logic [7:0]   search_lag,
+  output logic         search_grant,
+  output logic         search_data_valid,
+  output logic [31:0]  search_data,
+
+  input  logic         mag_rd_req,
+  input  logic [9:0]   mag_rd_addr,
+  output logic         mag_rd_ack,
+  output logic [31:0]  mag_rd_data,
+
+  input  logic         bist_en,
+  input  logic         bist_men,
+  input  logic         bist_wen,
+  input  logic         bist_ren,
+  input  logic [8:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_cmp,
+  input  logic         bist_clear,
+  output logic [1:0]   mag_bist_fail
+);
+
+  // register read request
+  logic       register_pending;
+  logic [9:0] register_addr;
+  logic [1:0] register_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_pending <= 1'b0;
+      register_addr <= 10'd0;
+    end else begin
+      if (mag_rd_req) begin
+        register_pending <= 1'b1;
+        register_addr <= mag_rd_addr;
+      end else if (|register_grant) begin
+        register_pending <= 1'b0;
+      end
+    end
+  end
+
+  // memory test bus, one flop from the controller
+  logic       test_en;
+  logic       test_men;
+  logic       test_wen;
+  logic       test_ren;
+  logic [8:0] test_addr;
+  logic       test_data;
+  logic       test_cmp;
+  logic       test_clear;
+  logic       check_cmp;
+  logic       check_expect;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_en <= 1'b0;
+      test_men <= 1'b0;
+      test_wen <= 1'b0;
+      test_ren <= 1'b0;
+      test_addr <= 9'd0;
+      test_data <= 1'b0;
+      test_cmp <= 1'b0;
+      test_clear <= 1'b0;
+      check_cmp <= 1'b0;
+      check_expect <= 1'b0;
+    end else begin
+      test_en <= bist_en;
+      test_men <= bist_men;
+      test_wen <= bist_wen;
+      test_ren <= bist_ren;
+      test_addr <= bist_addr;
+      test_data <= bist_data;
+      test_cmp <= bist_cmp;
+      test_clear <= bist_clear;
+      check_cmp <= test_cmp;
+      check_expect <= test_data;
+    end
+  end
+
+  logic [1:0]  search_grants;
+  logic [1:0]  search_return;
+  logic [1:0]  register_return;
+  logic [31:0] read_word [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_sram
+    logic        write_low;
+    logic        write_high;
+    logic        search_here;
+    logic        register_here;
+    logic        blocked;
+    logic        grant_low;
+    logic        grant_high;
+    logic        grant_search;
+    logic        grant_register;
+
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [8:0]  addr;
+    logic [31:0] din;
+    logic [31:0] dout;
+    logic        search_issued;
+    logic        register_issued;
+    logic        search_read;
+    logic        register_read;
+
+    // dump writes first, search reads second, register reads last
+    assign blocked = mbist_active || test_en;
+    assign write_low = write_valid[2*s] && !blocked;
+    assign write_high = write_valid[2*s+1] && !blocked;
+    assign search_here = search_valid && search_carrier[1] == 1'(s) && !blocked;
+    assign register_here = register_pending && register_addr[9] == 1'(s) && !blocked;
+    assign grant_low = write_low;
+    assign grant_high = write_high && !write_low;
+    assign grant_search = search_here && !write_low && !write_high;
+    assign grant_register = register_here && !write_low && !write_high && !search_here;
+
+    assign write_grant[2*s] = grant_low;
+    assign write_grant[2*s+1] = grant_high;
+    assign register_grant[s] = grant_register;
+    assign search_grants[s] = grant_search;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        men <= 1'b0;
+        wen <= 1'b0;
+        ren <= 1'b0;
+        search_issued <= 1'b0;
+        register_issued <= 1'b0;
+        search_read <= 1'b0;
+        register_read <= 1'b0;
+        search_return[s] <= 1'b0;
+        register_return[s] <= 1'b0;
+      end else begin
+        men <= grant_low || grant_high || grant_search || grant_register;
+        wen <= grant_low || grant_high;
+        ren <= grant_search || grant_register;
+        search_issued <= grant_search;
+        register_issued <= grant_register;
+        search_read <= search_issued;
+        register_read <= register_issued;
+        search_return[s] <= search_read;
+        register_return[s] <= register_read;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant_low) begin
+        addr <= {1'b0, write_lag[16*s +: 8]};
+        din <= write_data[64*s +: 32];
+      end else if (grant_high) begin
+        addr <= {1'b1, write_lag[16*s+8 +: 8]};
+        din <= write_data[64*s+32 +: 32];
+      end else if (grant_search) begin
+        addr <= {search_carrier[0], search_lag};
+      end else if (grant_register) begin
+        addr <= register_addr[8:0];
+      end
+    end
+
+    xcorr_sram_512x32 u_sram (
+      .clk       (clk),
+      .men       (men),
+      .wen       (wen),
+      .ren       (ren),
+      .addr      (addr),
+      .din       (din),
+      .bm        ({32{1'b1}}),
+      .dout      (dout),
+      .bist_en   (test_en),
+      .bist_men  (test_men),
+      .bist_wen  (test_wen),
+      .bist_ren  (test_ren),
+      .bist_addr (test_addr),
+      .bist_din  ({32{test_data}}),
+      .bist_bm   ({32{1'b1}})
+    );
+
+    // read data goes straight into a flop
+    always_ff @(posedge clk) begin
+      if (search_read || register_read) begin
+        read_word[s] <= dout;
+      end
+    end
+
+    xcorr_bist_check #(
+      .WIDTH (32)
+    ) u_check (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .clear      (test_clear),
+      .cmp        (check_cmp),
+      .expect_bit (check_expect),
+      .dout       (dout),
+      .fail       (mag_bist_fail[s])
+    );
+  end
+
+  assign search_grant = |search_grants;
+  assign search_data_valid = |search_return;
+  assign search_data = search_return[1] ? read_word[1] : read_word[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mag_rd_ack <= 1'b0;
+    end else begin
+      mag_rd_ack <= |register_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|register_return) begin
+      mag_rd_data <= register_return[1] ? read_word[1] : read_word[0];
+    end
+  end
+
+endmodule
