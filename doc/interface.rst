@@ -314,6 +314,9 @@ Requests that meet on one resource
    * - ``rst_n`` during a transfer on ``in_`` or ``rpt_``
      - ``in_ready`` and ``rpt_valid`` are low from the third edge after
        ``rst_n`` falls; no transfer happens until the core leaves reset.
+   * - AXI template, ``NCO_FREQ`` or magnitude access while the memory test
+       runs
+     - The access waits until the test ends, then completes with OKAY.
    * - Time mark during a dump
      - A mark in the window only re-aligns and the dump goes on. A mark outside
        it cuts the dump, which is discarded.

@@ -330,9 +330,12 @@ the resets directly.
    * - ``rst_n``
      - core, both levels
      - 8 ``clk`` cycles
-     - Clears all core logic. ``in_ready``, ``rpt_valid`` and the AXI ready
-       signals are low while the core domain is in reset, from the third
-       edge after ``rst_n`` falls to the third edge after it rises. An AXI access that the slave accepted
+     - Clears all core logic. ``in_ready`` and ``rpt_valid`` are low while the
+       core domain is in reset, from the third edge after ``rst_n`` falls to
+       the third edge after it rises. The AXI ready signals are low from the
+       first ``axi_clk`` edge at or after the core enters reset until the
+       first ``axi_clk`` edge at or after it leaves; an access taken at the
+       edge in between is answered with SLVERR. An AXI access that the slave accepted
        and that is not finished is answered with SLVERR. Marks are ignored and
        the next enable starts unaligned.
    * - ``s_axi_aresetn``

@@ -1,0 +1,194 @@
+module xcorr_axi_slave (
+  input  logic        axi_clk,
+  input  logic        axi_rst_n,
+  input  logic        axi_warn_n,
+  input  logic        core_rst_n,
+  input  logic        core_warn_n,
+
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [15:0] s_axi_awaddr,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  output logic [1:0]  s_axi_bresp,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  input  logic [15:0] s_axi_araddr,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+
+  output logic        req,
+  output logic        req_write,
+  output logic [13:0] req_addr,
+  output logic [31:0] req_wdata,
+  output logic [3:0]  req_wstrb,
+  input  logic        bridge_busy,
+  input  logic        bridge_ack,
+  input  logic        bridge_error,
+  input  logic [31:0] bridge_rdata
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WRITE_ACCEPT,
+    READ_ACCEPT,
+    POST,
+    WAIT,
+    WRITE_RESPONSE,
+    READ_RESPONSE
+  } state_t;
+
+  state_t state;
+
+  logic core_ready;
+  logic accept_ok;
+  logic finish;
+  logic finish_error;
+  logic [31:0] finish_data;
+
+  assign core_ready = core_rst_n && core_warn_n;
+  assign accept_ok = core_warn_n && axi_warn_n;
+
+  // end of an access
+  always_comb begin
+    finish = 1'b0;
+    finish_error = 1'b1;
+    finish_data = '0;
+    if (state == POST && !core_ready)
+      finish = 1'b1;
+    if (state == WAIT) begin
+      if (bridge_ack) begin
+        finish = 1'b1;
+        finish_error = bridge_error;
+        finish_data = bridge_rdata;
+      end else if (!core_ready) begin
+        finish = 1'b1;
+      end
+    end
+  end
+
+  // payload
+  always_ff @(posedge axi_clk) begin
+    if (state == WRITE_ACCEPT) begin
+      req_write <= 1'b1;
+      req_addr <= s_axi_awaddr[15:2];
+      req_wdata <= s_axi_wdata;
+      req_wstrb <= s_axi_wstrb;
+    end
+    if (state == READ_ACCEPT) begin
+      req_write <= 1'b0;
+      req_addr <= s_axi_araddr[15:2];
+    end
+  end
+
+  // channel control
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      state <= IDLE;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp <= OKAY;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rresp <= OKAY;
+      s_axi_rdata <= '0;
+      req <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (accept_ok && s_axi_awvalid && s_axi_wvalid) begin
+            s_axi_awready <= 1'b1;
+            s_axi_wready <= 1'b1;
+            state <= WRITE_ACCEPT;
+          end else if (accept_ok && s_axi_arvalid) begin
+            s_axi_arready <= 1'b1;
+            state <= READ_ACCEPT;
+          end
+        end
+
+        // a master that drops valid here is in reset and nothing was transferred
+        WRITE_ACCEPT: begin
+          s_axi_awready <= 1'b0;
+          s_axi_wready <= 1'b0;
+          state <= (s_axi_awvalid && s_axi_wvalid) ? POST : IDLE;
+        end
+
+        READ_ACCEPT: begin
+          s_axi_arready <= 1'b0;
+          state <= s_axi_arvalid ? POST : IDLE;
+        end
+
+        POST: begin
+          if (core_ready && axi_warn_n && !bridge_busy) begin
+            req <= 1'b1;
+            state <= WAIT;
+          end
+        end
+
+        WAIT: begin
+          if (finish)
+            req <= 1'b0;
+        end
+
+        WRITE_RESPONSE: begin
+          if (s_axi_bready) begin
+            s_axi_bvalid <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        READ_RESPONSE: begin
+          if (s_axi_rready) begin
+            s_axi_rvalid <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      if (finish && req_write) begin
+        s_axi_bvalid <= 1'b1;
+        s_axi_bresp <= finish_error ? SLVERR : OKAY;
+        state <= WRITE_RESPONSE;
+      end
+      if (finish && !req_write) begin
+        s_axi_rvalid <= 1'b1;
+        s_axi_rresp <= finish_error ? SLVERR : OKAY;
+        s_axi_rdata <= finish_data;
+        state <= READ_RESPONSE;
+      end
+    end
+  end
+
+  // protocol rules
+  write_ready_pair: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+    s_axi_awready == s_axi_wready);
+
+  write_response_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+    !$past(axi_rst_n && s_axi_bvalid && !s_axi_bready) ||
+    (s_axi_bvalid && s_axi_bresp == $past(s_axi_bresp)));
+
+  read_response_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+    !$past(axi_rst_n && s_axi_rvalid && !s_axi_rready) ||
+    (s_axi_rvalid && s_axi_rresp == $past(s_axi_rresp) && s_axi_rdata == $past(s_axi_rdata)));
+
+  one_access: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+    !(s_axi_bvalid && s_axi_rvalid) && !(s_axi_awready && s_axi_arready));
+
+  request_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+    !$past(axi_rst_n && req && !finish) ||
+    (req && req_addr == $past(req_addr) && req_write == $past(req_write) &&
+     req_wdata == $past(req_wdata) && req_wstrb == $past(req_wstrb)));
+
+endmodule
