@@ -1,0 +1,12 @@
+# place and route: $(PNR) SCRIPT.tcl
+PNR = laypnr -exit
+
+# simulation: $(SIM) -f FILES.f --top TOP --seed N
+SIM = poppy sim
+
+# equivalence with the RTL: $(EQCHECK) LEVEL [NETLIST]
+EQCHECK = tools/eqcheck.sh
+
+# synthesis into build/LEVEL: $(call synth_level,LEVEL[,LANES])
+SYNTH_DEPENDS = tools/synth.tcl tools/tools.mk
+synth_level = mkdir -p build/$(1) && gatesyn tools/synth.tcl $(1) build/$(1) $(2) > build/$(1)/synth.log 2>&1 || { tail -n 40 build/$(1)/synth.log; exit 1; }
