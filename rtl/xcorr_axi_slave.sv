@@ -91,7 +91,9 @@ module xcorr_axi_slave (
   end
 
   // channel control
-  always_ff @(posedge axi_clk) begin
+  // cleared asynchronously, because after power-up axi_clk can stop before it
+  // gives an edge with axi_rst_n low
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       state <= IDLE;
       s_axi_awready <= 1'b0;
@@ -189,6 +191,6 @@ module xcorr_axi_slave (
   request_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
     !$past(axi_rst_n && req && !finish) ||
     (req && req_addr == $past(req_addr) && req_write == $past(req_write) &&
-     req_wdata == $past(req_wdata) && req_wstrb == $past(req_wstrb)));
+     (!req_write || (req_wdata == $past(req_wdata) && req_wstrb == $past(req_wstrb)))));
 
 endmodule

@@ -1,0 +1,37 @@
+set stage_in 4_1_global
+source flow/open.tcl
+
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/grid_$net.rpt
+}
+
+write_db $out/4_2_place.odb
+write_def $out/4_place.def
+write_verilog $out/4_place.v
+
+# timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -digits 3 > $out/4_place_paths.rpt
+report_design_area > $out/4_place_area.rpt
+set report [open $out/4_place.rpt w]
+puts $report "wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $report "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $report "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+close $report
+
+# congestion estimate, with the routing stage's layer adjustments
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $out/4_congestion.rpt
+exit

@@ -1,0 +1,68 @@
+# views, with the partition's from its own flow
+set part_lef $::env(PART_LEF)
+set part_lib $::env(PART_LIB)
+set liberty_files [concat [list $cell_lib] $sram_libs [list $part_lib]]
+set macro_lefs [concat $sram_lefs [list $part_lef]]
+
+# floorplan, with margins and channels on the site, row and track grids
+set die_margin 30.24
+set channel 40.32
+set channel_max 60.0
+set strip_min_height 302.4
+set strip_utilization 0.3
+set macro_halo 10.0
+set sram_gap 120.0
+set sram_lift 30.24
+
+# macros from the south, west first: magnitude SRAMs, partitions
+set macro_plan {
+  RM_IHPSG13_1P_512x32* MX
+  RM_IHPSG13_1P_512x32* MX
+  xcorr_part R0
+  xcorr_part R0
+  xcorr_part R0
+  xcorr_part R0
+}
+
+set pin_sides {
+  s_axi_aresetn south
+  in_* west time_mark west
+  rpt_* east s_axi_* east axi_clk_out east irq east
+  * south
+}
+set pin_order_west {in_valid in_ready in_i* in_q* time_mark}
+set pin_order_east {
+  rpt_valid rpt_ready rpt_data* axi_clk_out
+  s_axi_aw* s_axi_w* s_axi_b* s_axi_arvalid s_axi_arready s_axi_araddr* s_axi_r* irq
+}
+set pin_order_south {scan_in* scan_en test_mode rst_n clk s_axi_aresetn mbist_en mbist_done mbist_fail scan_out*}
+set side_pin_pitch 2.52
+set south_pin_pitch 1.92
+set middle_pin clk
+
+# power grid
+set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+set rail_width 0.44
+set topmetal1_width 6.0
+set topmetal1_pitch 80.0
+set topmetal2_width 8.0
+set topmetal2_pitch 100.0
+set sram_metal5_width 4.0
+set sram_metal5_pitch 25.2
+set ring_width 10.0
+set ring_spacing 6.0
+set ring_offset 2.0
+set tap_size 10.0
+set taps_per_rail 6
+
+# scan
+set scan_enable scan_en
+
+# placement, looser than in the partition to spread the pin fan-out of the
+# partitions along the strip
+set place_density 0.5
+set signal_layers Metal2-TopMetal1
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# pictures
+set image_width 1600

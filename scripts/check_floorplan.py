@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
+SETTINGS = [
+    "cell_lef", "macro_lefs", "scan_twin", "macro_halo", "macro_plan", "pin_sides",
+    "signal_layers", "grid_layers", "scan_enable",
+]
+OPTIONAL = [
+    "utilization", "utilization_tolerance", "aspect", "taps_per_rail", "macro_edge",
+    "channel_max", "middle_pin",
+]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_settings(kit, settings):
+    script = f"source {kit}\nsource {settings}\n"
+    for name in SETTINGS + OPTIONAL:
+        script += f'if {{[info exists {name}]}} {{ puts "{name}\\t[join [set {name}]]" }}\n'
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Unreadable(f"settings: {result.stderr.strip()}")
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        values[name] = value
+    missing = [name for name in SETTINGS if name not in values]
+    if missing:
+        raise Unreadable(f"settings lack {', '.join(missing)}")
+    return values
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(text, section):
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise Unreadable(f"{path} has no units or die area")
+    scale = float(units.group(1))
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    design["rows"] = []
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, _ = row.groups()
+        design["rows"].append((site, int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+
+    design["components"] = []
+    placed = re.compile(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+    for statement in statements(text, "COMPONENTS"):
+        words = statement.split()
+        where = placed.search(statement)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", statement)
+        design["components"].append({
+            "name": words[1],
+            "master": words[2],
+            "inserted": "+ SOURCE TIMING" in statement,
+            "location": (int(where.group(1)) / scale, int(where.group(2)) / scale) if where else None,
+            "orientation": where.group(3) if where else None,
+            "halo": tuple(int(value) / scale for value in halo.groups()) if halo else None,
+        })
+
+    design["pins"] = []
+    design["supply_pins"] = []
+    for statement in statements(text, "PINS"):
+        net = re.search(r"\+ NET (\S+)", statement)
+        supply = re.search(r"\+ USE (POWER|GROUND)", statement)
+        # a pin may have several ports, each a shape and a place
+        shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        boxes = []
+        for layer, left, bottom, right, top, x, y, _ in shapes:
+            left, bottom, right, top, x, y = (int(value) for value in (left, bottom, right, top, x, y))
+            boxes.append((layer, ((x + left) / scale, (y + bottom) / scale, (x + right) / scale, (y + top) / scale)))
+        if supply:
+            design["supply_pins"].extend((net.group(1) if net else statement.split()[1], *box) for box in boxes)
+            continue
+        pin = {"name": statement.split()[1], "layer": None, "box": None}
+        if boxes:
+            pin["layer"], pin["box"] = boxes[0]
+        design["pins"].append(pin)
+
+    design["supply_layers"] = set()
+    design["supply_wires"] = []
+    wire = re.compile(r"(?:ROUTED|FIXED|NEW|COVER) (\S+) (\d+)(?: \+ \S+ \S+)* \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
+    for statement in statements(text, "SPECIALNETS"):
+        # a segment of width 0 is a via
+        for layer, width, x1, y1, x2, y2 in wire.findall(statement):
+            if int(width) == 0:
+                continue
+            design["supply_layers"].add(layer)
+            x1, y1 = int(x1), int(y1)
+            x2 = x1 if x2 == "*" else int(x2)
+            y2 = y1 if y2 == "*" else int(y2)
+            half = int(width) / 2
+            if y1 == y2:
+                box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+            else:
+                box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+            design["supply_wires"].append((layer, tuple(value / scale for value in box)))
+
+    design["nets"] = {}
+    for statement in statements(text, "NETS"):
+        name = statement.split()[1]
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        design.setdefault("net_layers", set()).update(re.findall(r"(?:ROUTED|FIXED|NEW|COVER) (\S+) ", statement))
+    return design
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def component_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orientation"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["location"]
+    return (x, y, x + width, y + height)
+
+
+def layer_index(name, order):
+    return order.index(name) if name in order else len(order)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--kit", required=True)
+    parser.add_argument("--limits", help="default: signoff/LEVEL.limits.toml")
+    args = parser.parse_args()
+
+    misses = []
+
+    def judge(name, passed, detail):
+        print(f"{'PASS' if passed else 'MISS'} {name}: {detail}")
+        if not passed:
+            misses.append(name)
+
+    settings = read_settings(args.kit, args.settings)
+    limits = tomllib.loads(Path(args.limits or f"signoff/{args.level}.limits.toml").read_text())
+    sizes = read_lef_sizes([settings["cell_lef"], *settings["macro_lefs"].split()])
+    design = read_def(args.def_file)
+    twins = settings["scan_twin"].split()
+    plain_flops = set(twins[0::2])
+    scan_flops = set(twins[1::2])
+
+    components = [component for component in design["components"] if component["location"]]
+    unplaced = len(design["components"]) - len(components)
+    unknown = sorted({component["master"] for component in components} - set(sizes))
+    if unknown:
+        raise Unreadable(f"no LEF size for {', '.join(unknown[:5])}")
+    macros = [component for component in components if sizes[component["master"]][1] > 20.0]
+    cells = [component for component in components if component not in macros]
+
+    # core from the rows and macros
+    boxes = [(x, y, x + width, y + 3.78) for _, x, y, width in design["rows"]]
+    boxes += [component_box(macro, sizes) for macro in macros]
+    core = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    die = design["die"]
+    print(f"die_um {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f}")
+    print(f"core_um {core_width:.2f} x {core_height:.2f}")
+    judge("placed", unplaced == 0, f"{unplaced} components without a place")
+
+    # utilization of the synthesized cells and macros, and with placement's own cells
+    def area(group):
+        return sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in group)
+
+    core_area = core_width * core_height
+    netlist_share = (area(cells) - area([cell for cell in cells if cell["inserted"]]) + area(macros)) / core_area
+    placed_share = (area(cells) + area(macros)) / core_area
+    print(f"utilization_synthesized {netlist_share:.4f}")
+    print(f"utilization_placed {placed_share:.4f}")
+    if "utilization" in settings:
+        target = float(settings["utilization"])
+        tolerance = float(settings["utilization_tolerance"])
+        judge("utilization", abs(netlist_share - target) <= tolerance,
+              f"{netlist_share:.4f} of synthesized cells and macros, target {target} within {tolerance}")
+    if "aspect" in settings:
+        aspect = float(settings["aspect"])
+        judge("aspect", abs(core_height / core_width - aspect) <= 0.01 * aspect,
+              f"{core_height / core_width:.3f}, target {aspect}")
+
+    # macros against the plan, in order from the south and the west
+    plan = settings["macro_plan"].split()
+    plan = list(zip(plan[0::2], plan[1::2]))
+    ordered = sorted(macros, key=lambda macro: (round(macro["location"][1]), macro["location"][0]))
+    judge("macro count", len(ordered) == len(plan), f"{len(ordered)} placed, {len(plan)} planned")
+    for macro, (pattern, orientation) in zip(ordered, plan):
+        expected = ORIENTATIONS[orientation]
+        name = f"{macro['name']} ({macro['master']})"
+        if not fnmatch.fnmatch(macro["master"], pattern):
+            judge("macro order", False, f"{name} stands where {pattern} was planned")
+        elif macro["orientation"] != expected:
+            judge("orientation", False, f"{name} is {macro['orientation']}, planned {expected}")
+        else:
+            judge("orientation", True, f"{name} is {expected}")
+
+    if settings.get("macro_edge") == "west":
+        rows = {}
+        for macro in macros:
+            row = round(macro["location"][1])
+            rows[row] = min(rows.get(row, macro["location"][0]), macro["location"][0])
+        loose = [row for row, x in rows.items() if abs(x - core[0]) > 0.01]
+        judge("macros flush west", not loose, f"{len(rows) - len(loose)} of {len(rows)} macro rows start at the core's west edge")
+
+    if "channel_max" in settings:
+        limit = float(settings["channel_max"])
+        blocks = sorted((macro for macro in macros if macro["master"] == "xcorr_part"), key=lambda block: block["location"][0])
+        gaps = [component_box(second, sizes)[0] - component_box(first, sizes)[2] for first, second in zip(blocks, blocks[1:])]
+        judge("channels", bool(gaps) and all(0 < gap <= limit for gap in gaps),
+              f"{' '.join(f'{gap:.2f}' for gap in gaps)} um between partitions, at most {limit}")
+
+    # keep-outs
+    halo = float(settings["macro_halo"])
+    keepouts = []
+    for macro in macros:
+        margins = macro["halo"] or (0.0, 0.0, 0.0, 0.0)
+        judge("halo", min(margins) >= halo - 1e-6, f"{macro['name']} has {margins}, planned {halo}")
+        box = component_box(macro, sizes)
+        keepouts.append((box[0] - margins[0], box[1] - margins[1], box[2] + margins[2], box[3] + margins[3]))
+    intruders = [cell["name"] for cell in cells if any(overlaps(component_box(cell, sizes), keepout) for keepout in keepouts)]
+    judge("keep-out cells", not intruders, f"{len(intruders)} cells in a keep-out {intruders[:3]}")
+    rows_inside = [row for row in design["rows"] if any(overlaps((row[1], row[2], row[1] + row[3], row[2] + 3.78), keepout) for keepout in keepouts)]
+    judge("keep-out rows", not rows_inside, f"{len(rows_inside)} rows in a keep-out")
+
+    # pins on their sides
+    sides = settings["pin_sides"].split()
+    sides = list(zip(sides[0::2], sides[1::2]))
+    wrong = []
+    for pin in design["pins"]:
+        side = next((side for pattern, side in sides if fnmatch.fnmatch(pin["name"], pattern)), None)
+        if pin["box"] is None or side is None:
+            wrong.append(f"{pin['name']} unplaced or in no side")
+            continue
+        left, bottom, right, top = pin["box"]
+        touches = {"south": bottom <= die[1], "north": top >= die[3], "west": left <= die[0], "east": right >= die[2]}
+        if not touches[side]:
+            wrong.append(f"{pin['name']} not on the {side} edge")
+    if "middle_pin" in settings:
+        middle = next((pin for pin in design["pins"] if pin["name"] == settings["middle_pin"]), None)
+        offset = abs((middle["box"][0] + middle["box"][2]) / 2 - (die[0] + die[2]) / 2) if middle and middle["box"] else None
+        judge("middle pin", offset is not None and offset <= 1.0,
+              f"{settings['middle_pin']} {'absent' if offset is None else f'{offset:.2f} um'} from the middle of the south edge")
+    judge("pin sides", not wrong, f"{len(design['pins']) - len(wrong)} of {len(design['pins'])} on their sides {wrong[:3]}")
+
+    # layers of the settings against the limits, and of the layout against the settings
+    order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    low, high = settings["signal_layers"].split("-")
+    routing = limits.get("routing", {})
+    judge("signal layer setting", layer_index(high, order) <= layer_index(routing.get("top_layer", ""), order),
+          f"{low} to {high}, limit {routing.get('top_layer')}")
+    grid_layers = settings["grid_layers"].split()
+    judge("grid layer setting", all(layer_index(layer, order) <= layer_index(routing.get("top_supply_layer", ""), order) for layer in grid_layers),
+          f"{' '.join(grid_layers)}, limit {routing.get('top_supply_layer')}")
+    allowed = set(order[layer_index(low, order):layer_index(high, order) + 1])
+    pin_layers = {pin["layer"] for pin in design["pins"] if pin["layer"]}
+    judge("pin layers", pin_layers <= allowed, f"{' '.join(sorted(pin_layers))}")
+    net_layers = design.get("net_layers", set())
+    judge("signal wire layers", net_layers <= allowed, f"{' '.join(sorted(net_layers)) or 'none routed'}")
+    supply_wires = {layer for layer in design["supply_layers"] if layer in order}
+    judge("grid wire layers", supply_wires <= set(grid_layers), f"{' '.join(sorted(supply_wires))}, planned {' '.join(grid_layers)}")
+
+    # supply taps, half on the north edge and half on the south
+    if "taps_per_rail" in settings:
+        wanted = int(settings["taps_per_rail"])
+        middle = (die[1] + die[3]) / 2
+        for net in sorted({pin[0] for pin in design["supply_pins"]} | {"VDD", "VSS"}):
+            taps = [box for name, layer, box in design["supply_pins"] if name == net and layer == "TopMetal2"]
+            north = sum(1 for box in taps if box[1] > middle)
+            judge("supply taps", len(taps) == wanted and north == wanted // 2,
+                  f"{net} has {north} north and {len(taps) - north} south on TopMetal2, planned {wanted // 2} each")
+
+    # TopMetal2 over 5 um wide keeps 5 um to a neighbour that runs beside it for over 50 um
+    wide = [box for layer, box in design["supply_wires"] if layer == "TopMetal2"]
+    close = []
+    for index, first in enumerate(wide):
+        for second in wide[index + 1:]:
+            if max(first[2] - first[0], first[3] - first[1]) == 0:
+                continue
+            first_width = min(first[2] - first[0], first[3] - first[1])
+            second_width = min(second[2] - second[0], second[3] - second[1])
+            if max(first_width, second_width) <= 5.0:
+                continue
+            gap_x = max(second[0] - first[2], first[0] - second[2])
+            gap_y = max(second[1] - first[3], first[1] - second[3])
+            run_x = min(first[2], second[2]) - max(first[0], second[0])
+            run_y = min(first[3], second[3]) - max(first[1], second[1])
+            if (0 < gap_y < 5.0 and run_x > 50.0) or (0 < gap_x < 5.0 and run_y > 50.0):
+                close.append((first, second))
+    judge("TopMetal2 spacing", not close, f"{len(close)} pairs of {len(wide)} wires closer than 5 um {close[:2]}")
+
+    # scan flops and their enables
+    plain = [cell["name"] for cell in cells if cell["master"] in plain_flops]
+    scanned = {cell["name"] for cell in cells if cell["master"] in scan_flops}
+    print(f"scan_flops {len(scanned)}")
+    judge("scan flops", not plain and scanned, f"{len(plain)} flops without scan {plain[:3]}")
+    masters = {cell["name"]: cell["master"] for cell in cells}
+    outputs = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            master = masters.get(instance, "")
+            if pin == "X" and fnmatch.fnmatch(master, "sg13g2_buf_*"):
+                outputs[instance] = (net, 0)
+            elif pin == "Y" and fnmatch.fnmatch(master, "sg13g2_inv_*"):
+                outputs[instance] = (net, 1)
+
+    # follow buffers and inverters from the port, keeping the polarity
+    tree = {(settings["scan_enable"], 0)}
+    frontier = list(tree)
+    while frontier:
+        net, parity = frontier.pop()
+        for instance, pin in design["nets"].get(net, []):
+            if pin == "A" and instance in outputs:
+                output, inverts = outputs[instance]
+                if (output, parity ^ inverts) not in tree:
+                    tree.add((output, parity ^ inverts))
+                    frontier.append((output, parity ^ inverts))
+    enabled = {instance for net, parity in tree if parity == 0
+               for instance, pin in design["nets"].get(net, []) if pin == "SCE"}
+    loose = sorted(scanned - enabled)
+    judge("scan enables", not loose, f"{len(scanned) - len(loose)} of {len(scanned)} on {settings['scan_enable']} {loose[:3]}")
+    print("NOTE chains: not judged, the chains are stitched after placement")
+
+    print(f"{len(misses)} misses")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (Unreadable, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"check_floorplan: cannot judge: {error}", file=sys.stderr)
+        sys.exit(2)

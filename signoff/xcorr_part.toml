@@ -1,0 +1,59 @@
+include = "signoff/xcorr_part.limits.toml"
+design = "designs/xcorr_part.json"
+patience = 2
+
+[files]
+synth = "build/xcorr_part/synth.v"
+def = "build/xcorr_part/final.def"
+gds = "build/xcorr_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xcorr_part.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xcorr_part.sdc"]
+vars = { MODE = "shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/xcorr_part.sdc"]
+vars = { MODE = "mbist" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
+
+# partition port budgets: the top drives every partition input from a flop beside
+# the partition and captures every output in one, and the partition registers its
+# inputs and outputs, so each side of the boundary gets half of the period
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
