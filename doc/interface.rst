@@ -295,9 +295,9 @@ Requests that meet on one resource
      - The lanes have priority; the access waits for a free cycle, at most 17
        cycles. A write makes the carrier's integrations in progress invalid.
    * - AXI magnitude read during a dump or a peak search
-     - Dump writes come first, search reads second and the AXI read last; the
-       access waits at most 64 cycles. It returns the word as it stands, old
-       or new; the order is free.
+     - Dump writes come first, the AXI read second and search reads last, so
+       a search waits for the access; the access waits at most 64 cycles. It
+       returns the word as it stands, old or new; the order is free.
    * - AXI read and write of one address at the same edge
      - The write is done first; the read returns the new value.
    * - Configuration write in mid-integration

@@ -1,6 +1,7 @@
 module xcorr_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        check_n,
   input  logic        axi_warn_n,
   input  logic        core_rst_n,
   input  logic        core_warn_n,
@@ -174,21 +175,21 @@ module xcorr_axi_slave (
   end
 
   // protocol rules
-  write_ready_pair: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+  write_ready_pair: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || check_n !== 1'b1)
     s_axi_awready == s_axi_wready);
 
-  write_response_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+  write_response_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || check_n !== 1'b1)
     !$past(axi_rst_n && s_axi_bvalid && !s_axi_bready) ||
     (s_axi_bvalid && s_axi_bresp == $past(s_axi_bresp)));
 
-  read_response_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+  read_response_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || check_n !== 1'b1)
     !$past(axi_rst_n && s_axi_rvalid && !s_axi_rready) ||
     (s_axi_rvalid && s_axi_rresp == $past(s_axi_rresp) && s_axi_rdata == $past(s_axi_rdata)));
 
-  one_access: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+  one_access: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || check_n !== 1'b1)
     !(s_axi_bvalid && s_axi_rvalid) && !(s_axi_awready && s_axi_arready));
 
-  request_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+  request_held: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || check_n !== 1'b1)
     !$past(axi_rst_n && req && !finish) ||
     (req && req_addr == $past(req_addr) && req_write == $past(req_write) &&
      (!req_write || (req_wdata == $past(req_wdata) && req_wstrb == $past(req_wstrb)))));

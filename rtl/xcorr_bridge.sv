@@ -1,6 +1,7 @@
 module xcorr_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_n,
   input  logic        core_warn_n,
   input  logic        axi_rst_n,
   input  logic        axi_warn_n,
@@ -64,7 +65,7 @@ module xcorr_bridge (
     end
   end
 
-  command_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  command_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_n !== 1'b1)
     !cmd_done || (busy && !ack));
 
 endmodule

@@ -120,9 +120,12 @@ module xcorr_control (
   logic        bridge_error;
   logic [31:0] bridge_rdata;
 
+  // check_n is the raw reset port: the assertions read it, because the
+  // synchronized reset can read released before its synchronizer fills
   xcorr_axi_slave u_axi_slave (
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
+    .check_n       (s_axi_aresetn),
     .axi_warn_n    (axi_warn_n),
     .core_rst_n    (core_rst_n),
     .core_warn_n   (core_warn_n),
@@ -166,6 +169,7 @@ module xcorr_control (
   xcorr_bridge u_bridge (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .check_n     (rst_n),
     .core_warn_n (core_warn_n),
     .axi_rst_n   (axi_rst_n),
     .axi_warn_n  (axi_warn_n),
@@ -196,6 +200,7 @@ module xcorr_control (
   xcorr_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .check_n         (rst_n),
     .cmd_valid       (cmd_valid),
     .cmd_write       (cmd_write),
     .cmd_addr        (cmd_addr),
@@ -240,6 +245,7 @@ module xcorr_control (
   xcorr_mbist u_mbist (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .check_n        (rst_n),
     .mbist_en       (mbist_en),
     .bist_en        (bist_en),
     .bist_men       (bist_men),

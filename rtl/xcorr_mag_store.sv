@@ -115,7 +115,7 @@ module xcorr_mag_store (
     logic        search_read;
     logic        register_read;
 
-    // dump writes first, search reads second, register reads last
+    // dump writes first, register reads second, search reads last
     assign blocked = mbist_active || test_en;
     assign write_low = write_valid[2*s] && !blocked;
     assign write_high = write_valid[2*s+1] && !blocked;
@@ -123,8 +123,8 @@ module xcorr_mag_store (
     assign register_here = register_pending && register_addr[9] == 1'(s) && !blocked;
     assign grant_low = write_low;
     assign grant_high = write_high && !write_low;
-    assign grant_search = search_here && !write_low && !write_high;
-    assign grant_register = register_here && !write_low && !write_high && !search_here;
+    assign grant_search = search_here && !write_low && !write_high && !register_here;
+    assign grant_register = register_here && !write_low && !write_high;
 
     assign write_grant[2*s] = grant_low;
     assign write_grant[2*s+1] = grant_high;

@@ -1,6 +1,7 @@
 module xcorr_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_n,
   input  logic        mbist_en,
 
   output logic        bist_en,
@@ -182,7 +183,7 @@ module xcorr_mbist (
   assign busy = state != OFF && state != DONE;
 
   // no macro enable in the cycle before or after bist_en changes
-  enable_guard: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  enable_guard: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_n !== 1'b1)
     bist_en == $past(bist_en) || (!bist_men && !$past(bist_men)));
 
 endmodule

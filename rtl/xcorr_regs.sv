@@ -1,6 +1,7 @@
 module xcorr_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_n,
 
   input  logic         cmd_valid,
   input  logic         cmd_write,
@@ -384,10 +385,10 @@ module xcorr_regs (
     end
   end
 
-  window_request_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  window_request_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_n !== 1'b1)
     ({part_cfg_req, mag_rd_req} & ({part_cfg_req, mag_rd_req} - 5'd1)) == 5'd0);
 
-  command_while_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  command_while_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_n !== 1'b1)
     !cmd_valid || state == IDLE);
 
 endmodule

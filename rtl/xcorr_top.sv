@@ -570,6 +570,7 @@ module xcorr_top (
     xcorr_magnitude u_magnitude (
       .clk         (clk),
       .rst_n       (core_rst_n),
+      .check_n     (rst_n),
       .realign     (base_realign),
       .invalidate  (inval_all || inval_carrier[c]),
       .push        (dump_push[c]),
@@ -677,14 +678,14 @@ module xcorr_top (
   // every partition sees a mark exactly four edges after the port
   for (genvar c = 0; c < 4; c++) begin : g_latency
     restart_latency: assert property (
-      @(posedge clk) disable iff (core_rst_n !== 1'b1)
+      @(posedge clk) disable iff (core_rst_n !== 1'b1 || rst_n !== 1'b1)
         !($past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(core_rst_n, 4) && !$past(mbist_active, 4)) ||
         part_restart[c] == $past(time_mark, 4)
     );
   end
 
   partitions_in_step: assert property (
-    @(posedge clk) disable iff (core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (core_rst_n !== 1'b1 || rst_n !== 1'b1)
       part_restart == {4{part_restart[0]}} && part_realign == {4{part_realign[0]}} && part_smp_valid == {4{part_smp_valid[0]}}
   );
 
