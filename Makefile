@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tests/fourstate/fourstate.mk
+include scripts/signoff_extra/checks.mk
 .DEFAULT_GOAL := all
 
 THREADS ?= 4
@@ -18,9 +19,11 @@ FLOW_COMMON := flow/kit.tcl flow/open.tcl
 .PHONY: synth-part synth-top equivalence-part
 .PHONY: floorplan-part scan-part grid-part place-global-part place-part picture-part
 .PHONY: floorplan-top scan-top grid-top place-global-top place-top picture-top
+.PHONY: cts-part route-part views-part report-part gds-part final-part
+.PHONY: cts-top route-top report-top gds-top final-top picture-routed-part picture-routed-top
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault
 
-all: place-part place-top
+all: final-part final-top
 
 test:
 	bash scripts/ci_checks.sh
@@ -41,11 +44,24 @@ synth-top: $(TOP)/synth.v
 
 # layout stages, each redone when the content of its inputs changes
 pnr = LEVEL=$(1) OUT=build/$(1) NETLIST=build/$(1)/synth.v SDC=constraints/$(1).sdc $(3) \
-  $(PNR) flow/$(2).tcl < /dev/null > build/$(1)/$(2).log 2>&1 \
-  || { tail -n 30 build/$(1)/$(2).log; exit 1; }
+  $(PNR) flow/$(2).tcl < /dev/null > build/$(1)/$(2)$(4).log 2>&1 \
+  || { tail -n 30 build/$(1)/$(2)$(4).log; exit 1; }
+
+# corners of the reports and of the partition's timing views
+CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+
+# GDS from the routed DEF, with the kit's drawn cells and SRAMs
+KLAYOUT ?= klayout
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+SRAM_MASTERS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(firstword $(wildcard $(PLATFORM)/lef/$(master).lef) $(KIT)/sg13g2_sram/lef/$(master).lef))
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/gds/$(master).gds)
 
 # $(1) level, $(2) its own floorplan and grid scripts, $(3) further inputs,
-# $(4) further environment
+# $(4) further environment, $(5) and $(6) LEF and GDS of its blocks
 define level_flow
 build/$(1)/1_floorplan.stamp: build/$(1)/synth.v $(3) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) flow/floorplan_$(2).tcl flow/tracks.tcl flow/$(1).tcl $$(FLOW_COMMON)
@@ -67,10 +83,44 @@ build/$(1)/4_1_global.stamp: build/$(1)/3_grid.odb FORCE
 build/$(1)/4_1_global.odb: build/$(1)/4_1_global.stamp
 	$$(call pnr,$(1),place_global,$(4))
 
-build/$(1)/4_2_place.stamp: build/$(1)/4_1_global.odb FORCE
+build/$(1)/4_2_stitch.stamp: build/$(1)/4_1_global.odb FORCE
+	@$$(STAMP) $$@ $$< flow/stitch.tcl flow/$(1).tcl $$(FLOW_COMMON)
+build/$(1)/4_2_stitch.odb: build/$(1)/4_2_stitch.stamp
+	$$(call pnr,$(1),stitch,$(4))
+
+build/$(1)/4_3_place.stamp: build/$(1)/4_2_stitch.odb FORCE
 	@$$(STAMP) $$@ $$< flow/place_detail.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc
-build/$(1)/4_2_place.odb build/$(1)/4_place.def build/$(1)/4_place.v &: build/$(1)/4_2_place.stamp
+build/$(1)/4_3_place.odb build/$(1)/4_place.def build/$(1)/4_place.v &: build/$(1)/4_3_place.stamp
 	$$(call pnr,$(1),place_detail,$(4))
+
+build/$(1)/5_cts.stamp: build/$(1)/4_3_place.odb FORCE
+	@$$(STAMP) $$@ $$< flow/cts.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3)
+build/$(1)/5_cts.odb: build/$(1)/5_cts.stamp
+	$$(call pnr,$(1),cts,$(4))
+
+build/$(1)/6_1_groute.stamp: build/$(1)/5_cts.odb FORCE
+	@$$(STAMP) $$@ $$< flow/groute.tcl flow/timing.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3)
+build/$(1)/6_1_groute.odb: build/$(1)/6_1_groute.stamp
+	$$(call pnr,$(1),groute,$(4))
+
+build/$(1)/6_2_route.stamp: build/$(1)/6_1_groute.odb FORCE
+	@$$(STAMP) $$@ $$< flow/route.tcl flow/timing.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3)
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/6_2_route.stamp
+	$$(call pnr,$(1),route,$(4))
+
+build/$(1)/report.stamp: build/$(1)/final.odb FORCE
+	@$$(STAMP) $$@ $$< flow/report.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3)
+build/$(1)/report.done: build/$(1)/report.stamp
+	$$(foreach corner,$$(CORNERS),$$(call pnr,$(1),report,CORNER=$$(corner) $(4),_$$(corner)) &&) touch $$@
+
+build/$(1)/final.gds: build/$(1)/final.def scripts/stream_gds.py $(3)
+	$$(KLAYOUT) -zz -r scripts/stream_gds.py -rd design=$(1) -rd def_file=$$< -rd out=$$@ \
+	  -rd layer_map=$$(LAYER_MAP) -rd lefs="$$(GDS_LEFS) $(5)" -rd gds="$$(GDS_CELLS) $(6)" \
+	  < /dev/null > build/$(1)/gds.log 2>&1 || { tail -n 30 build/$(1)/gds.log; exit 1; }
+
+build/$(1)/routed.png: build/$(1)/final.def flow/image_routed.tcl
+	LEVEL=$(1) OUT=build/$(1) $(4) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_init -exit flow/image_routed.tcl \
+	  < /dev/null > build/$(1)/image_routed.log 2>&1 || { tail -n 30 build/$(1)/image_routed.log; exit 1; }
 
 build/$(1)/layout.stamp: build/$(1)/4_place.def FORCE
 	@$$(STAMP) $$@ $$< flow/image.tcl flow/$(1).tcl flow/kit.tcl $(3)
@@ -79,16 +129,18 @@ build/$(1)/layout.png: build/$(1)/layout.stamp
 	  < /dev/null > build/$(1)/image.log 2>&1 || { tail -n 30 build/$(1)/image.log; exit 1; }
 endef
 
-# the partition's early views for the top, from its placement
-$(PART)/4_abstract.stamp: $(PART)/4_2_place.odb FORCE
-	@$(STAMP) $@ $< flow/abstract.tcl flow/xcorr_part.tcl $(FLOW_COMMON) constraints/xcorr_part.sdc
-$(PART)/4_abstract.lef $(PART)/4_abstract.lib &: $(PART)/4_abstract.stamp
-	$(call pnr,xcorr_part,abstract)
+# the partition's final views, one session a corner
+PART_LEF := $(PART)/xcorr_part.lef
+PART_LIBS := $(foreach corner,$(CORNERS),$(PART)/xcorr_part_$(corner).lib)
+$(PART)/views.stamp: $(PART)/final.odb FORCE
+	@$(STAMP) $@ $< flow/views.tcl flow/xcorr_part.tcl $(FLOW_COMMON) constraints/xcorr_part.sdc
+$(PART_LEF) $(PART_LIBS) &: $(PART)/views.stamp
+	$(foreach corner,$(CORNERS),$(call pnr,xcorr_part,views,CORNER=$(corner),_$(corner)) &&) true
 
-PART_VIEWS = PART_LEF=$(PART)/4_abstract.lef PART_LIB=$(PART)/4_abstract.lib
+PART_VIEWS = PART_LEF=$(PART_LEF) PART_LIB=$(PART)/xcorr_part_slow_1p08V_125C.lib
 
 $(eval $(call level_flow,xcorr_part,part,,))
-$(eval $(call level_flow,xcorr_top,top,$(PART)/4_abstract.lef $(PART)/4_abstract.lib,$(PART_VIEWS)))
+$(eval $(call level_flow,xcorr_top,top,$(PART_LEF) $(PART_LIBS),$(PART_VIEWS),$(PART_LEF),$(PART)/final.gds))
 
 floorplan-part: $(PART)/1_floorplan.odb
 scan-part: $(PART)/2_scan.odb
@@ -103,6 +155,21 @@ grid-top: $(TOP)/3_grid.odb
 place-global-top: $(TOP)/4_1_global.odb
 place-top: $(TOP)/4_place.def
 picture-top: $(TOP)/layout.png
+
+cts-part: $(PART)/5_cts.odb
+route-part: $(PART)/final.def
+views-part: $(PART_LEF) $(PART_LIBS)
+report-part: $(PART)/report.done
+gds-part: $(PART)/final.gds
+picture-routed-part: $(PART)/routed.png
+final-part: route-part report-part views-part gds-part
+
+cts-top: $(TOP)/5_cts.odb
+route-top: $(TOP)/final.def
+report-top: $(TOP)/report.done
+gds-top: $(TOP)/final.gds
+picture-routed-top: $(TOP)/routed.png
+final-top: route-top report-top gds-top
 
 # equivalence of the placed netlist
 equivalence-part: $(PART)/4_place.v
