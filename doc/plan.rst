@@ -23,7 +23,7 @@ Levels
    * - partition (one per carrier, index 0 to 3)
      - ``xcorr_part``, instances ``u_part0`` to ``u_part3``
    * - lag lanes per partition
-     - parameter ``LANES`` (16 planned, 12 to 24 allowed)
+     - parameter ``LANES``, 12 (12 to 24 allowed)
    * - modes
      - ``func``, ``shift``, ``mbist``
    * - clocks
@@ -155,9 +155,13 @@ segment starts once sample ``a + 382`` is in the ring. The lags are taken in
 passes of ``LANES`` consecutive lags; a pass reads the ring once per step,
 shifts the sample into a register of ``LANES`` samples and adds or subtracts it
 in each lane. Each component of ``S`` needs 23 bits: ``128 * 32767 < 2**22``.
-A pass costs 128 steps plus ``LANES`` cycles of fill and flush, so with 16 lanes
-a segment takes about ``16 * 148 = 2,368`` cycles, or 18.5 cycles per decimated
-sample against 29.375 available.
+A pass costs 128 steps plus about ``LANES + 4`` cycles of fill, flush and ring
+writes, so with 12 lanes a segment of ``ceil(256 / 12) = 22`` passes takes about
+``22 * 144 = 3,170`` cycles, or 24.8 cycles per decimated sample against 29.375
+available. ``LANES`` was set to 12 after the trial synthesis, as the value of
+12 to 24 that comes nearest the estimate of 18,000 cells per partition; every
+value gave more (27,810 cells at 12 and 33,001 at 24), because the rest of the
+partition takes about 22,800 cells whatever the lane count.
 
 Rotate and accumulate (partition)
 ---------------------------------

@@ -1,5 +1,5 @@
 module xcorr_lanes #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                 clk,
   input  logic                 test_mode,

@@ -1,5 +1,5 @@
 module xcorr_rotate_acc #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
