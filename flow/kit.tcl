@@ -22,6 +22,22 @@ foreach master $sram_masters {
 }
 set sram_libs [lmap master $sram_masters {string cat $kit_dir/sg13g2_sram/lib/${master}_${corner}.lib}]
 
+# corners of timing repair and of the views, each with its SRAM corner
+set corners {
+  slow_1p08V_125C slow_1p08V_125C
+  fast_1p32V_m40C fast_1p32V_m55C
+  typ_1p20V_25C typ_1p20V_25C
+}
+proc kit_libs {corner} {
+  global kit_dir sram_masters corners
+  set sram_corner [dict get $corners $corner]
+  set libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib]
+  foreach master $sram_masters {
+    lappend libs $kit_dir/sg13g2_sram/lib/${master}_${sram_corner}.lib
+  }
+  return $libs
+}
+
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -33,3 +49,16 @@ set scan_twin {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# scan lockups, and the buffer at a port that buffer_ports passes over
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+set port_buffer sg13g2_buf_4
+
+# SRAM clock pins, both on the clock net, and the buffer that advances them
+set sram_clock_pins {A_CLK A_BIST_CLK}
+set sram_clock_buffer sg13g2_buf_8
+
+# antennas and fill
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -3,5 +3,12 @@ source flow/$::env(LEVEL).tcl
 set out $::env(OUT)
 set_thread_count $::env(THREADS)
 
-foreach lib $liberty_files { read_liberty $lib }
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach timing_corner $timing_corners {
+    foreach lib [level_libs $timing_corner] { read_liberty -corner $timing_corner $lib }
+  }
+} else {
+  foreach lib $liberty_files { read_liberty $lib }
+}
 read_db $out/$stage_in.odb

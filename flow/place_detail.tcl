@@ -1,9 +1,16 @@
-set stage_in 4_1_global
+set stage_in 4_2_stitch
 source flow/open.tcl
 
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
+
+# a buffer at every port, by hand where case analysis holds the input
+buffer_ports -inputs -outputs
+foreach port $held_ports {
+  insert_buffer -buffer_cell $port_buffer -net [[[ord::get_db_block] findBTerm $port] getNet] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 
 estimate_parasitics -placement
 repair_design
@@ -15,7 +22,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/grid_$net.rpt
 }
 
-write_db $out/4_2_place.odb
+write_db $out/4_3_place.odb
 write_def $out/4_place.def
 write_verilog $out/4_place.v
 

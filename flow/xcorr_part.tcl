@@ -1,6 +1,7 @@
 # views
 set liberty_files [concat [list $cell_lib] $sram_libs]
 set macro_lefs $sram_lefs
+proc level_libs {corner} { kit_libs $corner }
 
 # floorplan
 set utilization 0.52
@@ -39,8 +40,14 @@ set sram_metal5_pitch 25.2
 set topmetal1_width 8.0
 set topmetal1_pitch 80.0
 
-# scan
+# scan, eight chains balanced by count and cut east to west
 set scan_enable scan_en
+set scan_chains 8
+set scan_band 15.12
+set scan_domains {}
+set scan_keep_out {}
+set scan_partitions {}
+set held_ports {scan_en test_mode}
 
 # placement
 set place_density 0.60
@@ -50,5 +57,30 @@ set place_density 0.60
 set signal_layers Metal2-Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# clock tree, with leaves of 8 for the kit's fanout limit
+set clock_port_name clk
+set clock_layers Metal2-Metal5
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set trunk_blocks {}
+set trunk_width *2
+set trunk_spacing *2
+# SRAMs are clocked ahead of their registers for the macros' input hold, from
+# the best of a few tree nets, counting about 0.2 ns for their own buffer
+set sram_advance 0.75
+set sram_buffer_delay 0.2
+set sram_candidates 24
+
+# timing repair after the tree
+set setup_margin 0.1
+set hold_margin 0.1
+
+# routing
+set antenna_margin 30
+set routed_setup_margin 0.05
+set routed_hold_margin 0.05
+set antenna_blocks {}
+
 # pictures
 set image_width 800
+set routed_image_width 360

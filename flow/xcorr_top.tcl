@@ -3,6 +3,14 @@ set part_lef $::env(PART_LEF)
 set part_lib $::env(PART_LIB)
 set liberty_files [concat [list $cell_lib] $sram_libs [list $part_lib]]
 set macro_lefs [concat $sram_lefs [list $part_lef]]
+proc level_libs {corner} {
+  global part_lib
+  set view [string map [list slow_1p08V_125C $corner] $part_lib]
+  if {![file exists $view]} {
+    utl::error FLW 50 "no $corner view of the partition: $view"
+  }
+  concat [kit_libs $corner] [list $view]
+}
 
 # floorplan, with margins and channels on the site, row and track grids
 set die_margin 30.24
@@ -55,8 +63,14 @@ set ring_offset 2.0
 set tap_size 10.0
 set taps_per_rail 6
 
-# scan
+# scan, eight chains balanced by count and cut east to west
 set scan_enable scan_en
+set scan_chains 8
+set scan_band 15.12
+set scan_domains {axi_clk *u_clock_div.u_gate*}
+set scan_keep_out {*_reset.stage1* *_reset.stage2*}
+set scan_partitions {u_part0 u_part1 u_part2 u_part3}
+set held_ports {scan_en test_mode mbist_en}
 
 # placement, looser than in the partition to spread the pin fan-out of the
 # partitions along the strip
@@ -64,5 +78,30 @@ set place_density 0.5
 set signal_layers Metal2-TopMetal1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
+# clock tree, with leaves of 8 for the kit's fanout limit
+set clock_port_name clk
+set clock_layers Metal2-TopMetal1
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set trunk_blocks {u_part0 u_part1 u_part2 u_part3}
+set trunk_width *2
+set trunk_spacing *2
+# SRAMs are clocked ahead of their registers for the macros' input hold, from
+# the best of a few tree nets, counting about 0.2 ns for their own buffer
+set sram_advance 0.75
+set sram_buffer_delay 0.2
+set sram_candidates 24
+
+# timing repair after the tree
+set setup_margin 0.1
+set hold_margin 0.1
+
+# routing
+set antenna_margin 30
+set routed_setup_margin 0.05
+set routed_hold_margin 0.05
+set antenna_blocks {u_part0 u_part1 u_part2 u_part3}
+
 # pictures
 set image_width 1600
+set routed_image_width 800

@@ -10,11 +10,11 @@ from pathlib import Path
 ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
 SETTINGS = [
     "cell_lef", "macro_lefs", "scan_twin", "macro_halo", "macro_plan", "pin_sides",
-    "signal_layers", "grid_layers", "scan_enable",
+    "signal_layers", "grid_layers", "scan_enable", "scan_chains",
 ]
 OPTIONAL = [
     "utilization", "utilization_tolerance", "aspect", "taps_per_rail", "macro_edge",
-    "channel_max", "middle_pin",
+    "channel_max", "middle_pin", "scan_keep_out", "scan_partitions",
 ]
 
 
@@ -353,7 +353,61 @@ def main():
                for instance, pin in design["nets"].get(net, []) if pin == "SCE"}
     loose = sorted(scanned - enabled)
     judge("scan enables", not loose, f"{len(scanned) - len(loose)} of {len(scanned)} on {settings['scan_enable']} {loose[:3]}")
-    print("NOTE chains: not judged, the chains are stitched after placement")
+
+    # chains from scan_in[k] to scan_out[k], through buffers, lockups and partitions
+    pin_net = {}
+    loads = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+            loads.setdefault(net, []).append((instance, pin))
+    passes = {"A": "X", "D": "Q"}
+    chain_count = int(settings["scan_chains"])
+    partitions = settings.get("scan_partitions", "").split()
+    seen = set()
+
+    # the next element of chain k behind a net, through buffers and lockups
+    def next_element(net, chain):
+        frontier = [net]
+        for _ in range(8):
+            later = []
+            for current in frontier:
+                for instance, pin in loads.get(current, []):
+                    if instance == "PIN" and pin == f"scan_out[{chain}]":
+                        return "end", None
+                    if pin == "SCD" and instance in scanned and instance not in seen:
+                        return instance, pin_net.get((instance, "Q"))
+                    if instance in partitions and pin == f"scan_in[{chain}]":
+                        return instance, pin_net.get((instance, f"scan_out[{chain}]"))
+                    master = masters.get(instance, "")
+                    if pin in passes and master.startswith(("sg13g2_buf", "sg13g2_dll")):
+                        output = pin_net.get((instance, passes[pin]))
+                        if output:
+                            later.append(output)
+            frontier = later
+        return None, None
+
+    lengths = []
+    broken = []
+    for chain in range(chain_count):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        length = 0
+        while net:
+            element, net = next_element(net, chain)
+            if element in scanned:
+                seen.add(element)
+                length += 1
+            if element in (None, "end"):
+                break
+        lengths.append(length)
+        if element != "end":
+            broken.append(chain)
+    keep_out = settings.get("scan_keep_out", "").split()
+    unchained = sorted(name for name in scanned - seen
+                       if not any(fnmatch.fnmatch(name.replace("\\", ""), pattern) for pattern in keep_out))
+    judge("chains", not broken, f"{chain_count - len(broken)} of {chain_count} run from scan_in to scan_out {broken}")
+    judge("chain balance", max(lengths) - min(lengths) <= 1, f"{min(lengths)} to {max(lengths)} flops a chain")
+    judge("chained flops", not unchained, f"{len(seen)} in chains, {len(unchained)} left out {unchained[:3]}")
 
     print(f"{len(misses)} misses")
     return 1 if misses else 0

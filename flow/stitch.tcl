@@ -1,0 +1,215 @@
+set stage_in 4_1_global
+source flow/open.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lockup_master [$db findMaster $lockup_cell]
+set tie_master [$db findMaster $tie_high_cell]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc bterm_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 40 "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The clock domain of a register is the first instance on the way back to the
+# clock port that matches a domain's pattern, else the default one.
+proc clock_domain {iterm} {
+  global scan_domains
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { break }
+    set inst [$driver getInst]
+    foreach {domain pattern} $scan_domains {
+      if {[string match $pattern [$inst getName]]} { return $domain }
+    }
+    set next NULL
+    foreach input {CLK A} {
+      set pin [$inst findITerm $input]
+      if {$pin ne "NULL"} { set next [$pin getNet]; break }
+    }
+    set net $next
+  }
+  return clk
+}
+
+# lockup latch after a chain's launching register, open while its clock is low
+set lockups 0
+proc add_lockup {from_net to_iterm clock_net x y} {
+  global block lockup_master tie_master lockups
+  set name scan_lockup_$lockups
+  set latch [odb::dbInst_create $block $lockup_master $name]
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_reset_n]
+  set out_net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm D] connect $from_net
+  [$latch findITerm GATE_N] connect $clock_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm Q] connect $out_net
+  $to_iterm disconnect
+  $to_iterm connect $out_net
+  foreach inst [list $latch $tie] offset {0 8000} {
+    $inst setLocation [expr {$x + $offset}] $y
+    $inst setPlacementStatus PLACED
+  }
+  incr lockups
+  return $out_net
+}
+
+# registers, with the synchronizers' first stages kept out
+set registers {}
+set kept_out 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [dict values $scan_twin]} { continue }
+  set name [$inst getName]
+  set excluded 0
+  foreach pattern $scan_keep_out {
+    if {[string match $pattern $name]} { set excluded 1 }
+  }
+  if {$excluded} {
+    # shift then samples the functional input, so the synchronizer's first
+    # stage drives its second stage alone
+    set scan_in_pin [$inst findITerm SCD]
+    $scan_in_pin disconnect
+    $scan_in_pin connect [[$inst findITerm D] getNet]
+    incr kept_out
+    continue
+  }
+  lassign [center $inst] x y
+  lappend registers [list $inst [clock_domain [$inst findITerm CLK]] $x $y]
+}
+
+# east to west, the extra domains first, cut into balanced chains
+set domains [concat [dict keys $scan_domains] clk]
+set ordered {}
+foreach domain $domains {
+  set members [lsearch -all -inline -index 1 -exact $registers $domain]
+  lappend ordered {*}[lsort -integer -decreasing -index 2 $members]
+}
+set total [llength $ordered]
+set chains {}
+set first 0
+for {set chain [expr {$scan_chains - 1}]} {$chain >= 0} {incr chain -1} {
+  set size [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+  dict set chains $chain [lrange $ordered $first [expr {$first + $size - 1}]]
+  incr first $size
+}
+
+# Each chain climbs its western half and comes down its eastern one, in bands
+# swept east and west in turn, so that it starts and ends near the south edge.
+proc sweep {members band up} {
+  set rows {}
+  foreach member $members {
+    dict lappend rows [expr {int([lindex $member 3] / $band)}] $member
+  }
+  set sequence {}
+  set east 0
+  foreach row [lsort -integer -increasing [dict keys $rows]] {
+    set direction [expr {$east ? "-decreasing" : "-increasing"}]
+    lappend sequence {*}[lsort -integer $direction -index 2 [dict get $rows $row]]
+    set east [expr {!$east}]
+  }
+  if {!$up} { set sequence [lreverse $sequence] }
+  return $sequence
+}
+
+set band [expr {round($scan_band * $dbu)}]
+set report [open $out/scan_chains.rpt w]
+set listing [open $out/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $chains]] {
+  set sequence {}
+  foreach domain $domains {
+    set members [lsearch -all -inline -index 1 -exact [dict get $chains $chain] $domain]
+    if {[llength $members] == 0} { continue }
+    set members [lsort -integer -index 2 $members]
+    set half [expr {[llength $members] / 2}]
+    lappend sequence {*}[sweep [lrange $members 0 [expr {$half - 1}]] $band 1]
+    lappend sequence {*}[sweep [lrange $members $half end] $band 0]
+  }
+
+  # stitch, with a lockup wherever the domain changes
+  set net [bterm_net $block "scan_in\[$chain\]"]
+  set domain ""
+  set previous NULL
+  set length 0
+  set start [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set last_x [expr {([$start xMin] + [$start xMax]) / 2}]
+  set last_y [expr {([$start yMin] + [$start yMax]) / 2}]
+  foreach member $sequence {
+    lassign $member inst member_domain x y
+    set scan_in_pin [$inst findITerm SCD]
+    if {$domain ne "" && $member_domain ne $domain} {
+      set net [add_lockup $net $scan_in_pin [[$previous findITerm CLK] getNet] $x $y]
+      puts $listing "$chain lockup"
+    }
+    $scan_in_pin disconnect
+    $scan_in_pin connect $net
+    incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    set last_x $x
+    set last_y $y
+    set net [[$inst findITerm Q] getNet]
+    set domain $member_domain
+    set previous $inst
+    puts $listing "$chain [$inst getName]"
+  }
+
+  # through the partitions' own chains, a lockup ahead of each
+  foreach part $scan_partitions {
+    set inst [$block findInst $part]
+    set scan_in_pin [$inst findITerm "scan_in\[$chain\]"]
+    lassign [center $inst] x
+    set y [expr {[[$inst getBBox] yMin] - round(20 * $dbu)}]
+    set clock_net [expr {$previous eq "NULL" ? [[$block findBTerm clk] getNet] : [[$previous findITerm CLK] getNet]}]
+    if {[$scan_in_pin getNet] ne "NULL"} { $scan_in_pin disconnect }
+    add_lockup $net $scan_in_pin $clock_net $x $y
+    puts $listing "$chain lockup"
+    set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    set previous NULL
+    puts $listing "$chain $part"
+  }
+
+  # the port's own buffer takes the chain's end
+  set out_net [bterm_net $block "scan_out\[$chain\]"]
+  set buffer [driver_of $out_net]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 41 "scan_out\[$chain\] has no buffer to drive it"
+  }
+  set buffer_input [[$buffer getInst] findITerm A]
+  set old_net [$buffer_input getNet]
+  $buffer_input disconnect
+  $buffer_input connect $net
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set tie [[lindex [$old_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $old_net
+  }
+  puts $report "chain $chain registers [llength $sequence] wire_um [expr {$length / $dbu}]"
+}
+puts $report "registers $total kept_out $kept_out lockups $lockups"
+close $report
+close $listing
+
+write_db $out/4_2_stitch.odb
+exit

@@ -1,0 +1,11 @@
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+
+# Scan shift paths get their hold repair from the functional clocks, because
+# every sign-off mode holds scan_en still and the flow has no shift scene.
+unset_case_analysis [get_ports $scan_enable]
+set_false_path -from [get_ports $scan_enable]

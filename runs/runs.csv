@@ -1,0 +1,8 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
+floorplan,xcorr_part,global route after placement,0.882,0.000,-0.664,21,,610328
+floorplan,xcorr_top,global route after placement,0.227,0.000,,11,,633062
+backend_part_cts,xcorr_part,clock tree,0.955,0.000,0.100,,,
+backend_part_unannotated,xcorr_part,detailed route,1.481,0.000,-0.305,44,0,658780
+backend_part,xcorr_part,detailed route,1.166,0.000,0.090,44,0,658780
+backend_top_trial,xcorr_top,detailed route,-1.416,-1.416,0.049,643,0,719511
+backend_part_lanes12,xcorr_part,detailed route,0.863,0.000,0.097,27,0,612111
