@@ -81,7 +81,12 @@ port_budget $core [expr {$shift ? 20.0 : 3.8}] [get_ports rpt_ready] [get_ports 
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
 if {$shift} {
-  port_budget $core 20.0 $axi_inputs [concat $axi_outputs [get_ports axi_clk_out]]
+  port_budget $core 20.0 $axi_inputs $axi_outputs
+
+  # The divider's gate is open in test mode, so axi_clk_out carries clk itself.
+  # Nothing samples it during scan shift, and timed as data its falling edge
+  # can never meet a 20 ns budget, so it is left untimed in this mode alone.
+  set_false_path -to [get_ports axi_clk_out]
 } else {
   port_budget {-clock axi_clk_out} 6.8 $axi_inputs $axi_outputs
 }

@@ -31,12 +31,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# the hardened partition, from its own flow; the views are the placed
-# partition's until it is routed
+# the hardened partition, from its own flow, each timing view written in a
+# session of its own
 [[macro]]
 name = "xcorr_part"
-lef = "build/xcorr_part/4_abstract.lef"
-lib = { slow = "build/xcorr_part/4_abstract.lib" }
+lef = "build/xcorr_part/xcorr_part.lef"
+gds = "build/xcorr_part/final.gds"
+lib = { slow_1p08V_125C = "build/xcorr_part/xcorr_part_slow_1p08V_125C.lib", typ_1p20V_25C = "build/xcorr_part/xcorr_part_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/xcorr_part/xcorr_part_fast_1p32V_m40C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -55,3 +56,8 @@ scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester controls the reset directly"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock trees; transparent while their clock is low"
