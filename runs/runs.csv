@@ -6,3 +6,4 @@ backend_part_unannotated,xcorr_part,detailed route,1.481,0.000,-0.305,44,0,65878
 backend_part,xcorr_part,detailed route,1.166,0.000,0.090,44,0,658780
 backend_top_trial,xcorr_top,detailed route,-1.416,-1.416,0.049,643,0,719511
 backend_part_lanes12,xcorr_part,detailed route,0.863,0.000,0.097,27,0,612111
+signoff_xcorr_part_1,xcorr_part,whole sign-off,1.030,0.000,0.090,,0,612111
