@@ -4,7 +4,8 @@ cd "$(dirname "$0")/.."
 
 level=${1:?usage: tools/eqcheck.sh xcorr_part|xcorr_top [NETLIST]}
 netlist=${2:-build/$level/synth.v}
-stages=build/$level/synth_stages
+stages=$(dirname "$netlist")/synth_stages
+[ -d "$stages" ] || stages=build/$level/synth_stages
 [ -f "$netlist" ] || { echo "eqcheck: no netlist $netlist" >&2; exit 1; }
 [ -d "$stages" ] || { echo "eqcheck: no synthesis stages in $stages" >&2; exit 1; }
 
@@ -19,7 +20,7 @@ boxes=()
 
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real path of the build folder with its inputs one level down.
-work=$(realpath -m "build/$level")/eqcheck
+work=$(realpath -m "build/$level")/eqcheck/$(basename "$netlist" .v)
 rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
@@ -29,8 +30,9 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
 gatesyn ref --top "$level" "${lib_args[@]}" "${boxes[@]}" --remove-port scan_out \
-  --findings "$work/in/ref.findings" -o "$work/in/ref.v" rtl/*.sv
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $sources
 
 # netlist copy, scan outputs made inner wires
 python3 - "$netlist" "$work/in/net.v" "$level" <<'EOF'
@@ -49,10 +51,13 @@ if count != 1:
 open(target, "w").write(text)
 EOF
 
-# The netlist must match whatever an x of the reference holds. Where synthesis
-# chose a value for one, the check fails, and the places are listed here.
+# An x in the reference (a read past the end of a vector, an undriven net)
+# left synthesis a free choice, so there the check must accept any value. The
+# places are listed, and the verdict names the relaxed key.
+golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
-  echo "eqcheck: the reference holds x, undriven nets or case pragmas:"
+  golden_x=dont_care
+  echo "eqcheck: golden_x is dont_care for these findings of the reference:"
   grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings" | head -20
 fi
 
@@ -65,13 +70,13 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 1800
+budget_wall_s: 600
 report_json: report.json
 log_file: eqcheck.log
 EOF

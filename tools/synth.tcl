@@ -28,6 +28,7 @@ set_thread_count 4
 # wrapper instantiates. No gates are inferred, because an inferred gate has its
 # test enable tied off and would stop the scan clock.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+unset_dont_use sg13g2_slgcp_1
 
 # registers as written
 set_design_rules -same_polarity
@@ -35,7 +36,8 @@ set_register_policy keep
 set_keep_registers
 
 # sources, in the order of the design's file list
-set design [read [set channel [open designs/$level.json]]]
+set channel [open designs/$level.json]
+set design [read $channel]
 close $channel
 if {![regexp {"files":\s*\[([^\]]*)\]} $design -> files]} {
   error "no file list in designs/$level.json"
