@@ -33,6 +33,11 @@ if {!$shift} {
 
   set_clock_uncertainty -setup 0.511 [get_clocks {axi_clk axi_clk_out}]
   set_clock_uncertainty -hold 0.05 [get_clocks {axi_clk axi_clk_out}]
+} else {
+  # the divider's gate is open in test mode, so the port forwards clk itself
+  create_generated_clock -name axi_clk_out -source [get_ports clk] -divide_by 1 [get_ports axi_clk_out]
+  set_clock_uncertainty -setup 1.2 [get_clocks axi_clk_out]
+  set_clock_uncertainty -hold 0.05 [get_clocks axi_clk_out]
 }
 
 # mode pins
@@ -82,11 +87,6 @@ set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata*
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
 if {$shift} {
   port_budget $core 20.0 $axi_inputs $axi_outputs
-
-  # The divider's gate is open in test mode, so axi_clk_out carries clk itself.
-  # Nothing samples it during scan shift, and timed as data its falling edge
-  # can never meet a 20 ns budget, so it is left untimed in this mode alone.
-  set_false_path -to [get_ports axi_clk_out]
 } else {
   port_budget {-clock axi_clk_out} 6.8 $axi_inputs $axi_outputs
 }

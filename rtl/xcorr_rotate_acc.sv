@@ -106,6 +106,21 @@ module xcorr_rotate_acc #(
   logic signed [15:0] op_cos;
   logic signed [15:0] op_sin;
 
+  // lane select, kept inside the buffer for lane codes above LANES - 1
+  logic signed [22:0] lane_sum_i;
+  logic signed [22:0] lane_sum_q;
+
+  always_comb begin
+    lane_sum_i = '0;
+    lane_sum_q = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane == LANE_BITS'(k)) begin
+        lane_sum_i = pass_sum_i[23*k +: 23];
+        lane_sum_q = pass_sum_q[23*k +: 23];
+      end
+    end
+  end
+
   xcorr_clock_gate u_op_gate (
     .clk         (clk),
     .enable      (issue),
@@ -121,8 +136,8 @@ module xcorr_rotate_acc #(
     op_read       <= word_read;
     op_dump       <= word_dump;
     op_dump_first <= word_dump_first;
-    op_sum_i      <= pass_sum_i[23*lane +: 23];
-    op_sum_q      <= pass_sum_q[23*lane +: 23];
+    op_sum_i      <= lane_sum_i;
+    op_sum_q      <= lane_sum_q;
     op_cos        <= pass_phasor[32*hyp+16 +: 16];
     op_sin        <= pass_phasor[32*hyp +: 16];
   end

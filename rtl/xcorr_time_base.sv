@@ -46,7 +46,7 @@ module xcorr_time_base (
   logic [13:0] position;
   logic [14:0] segment;
   logic [15:0] number;
-  logic        fresh;
+  logic        started;
   logic [3:0]  valid;
   logic        held;
   logic [4:0]  quiet;
@@ -180,7 +180,7 @@ module xcorr_time_base (
     if (!rst_n) begin
       segment <= 15'd0;
       number <= 16'd0;
-      fresh <= 1'b1;
+      started <= 1'b0;
       valid <= 4'd0;
       dump_push <= 4'd0;
       dump_number <= 16'd0;
@@ -193,14 +193,14 @@ module xcorr_time_base (
       if (realign_now) begin
         segment <= 15'd0;
         number <= 16'd0;
-        fresh <= 1'b1;
+        started <= 1'b0;
         valid <= 4'd0;
       end else if (announce) begin
         segment <= segment_next;
         if (first) begin
           valid <= 4'hF;
-          fresh <= 1'b0;
-          if (!fresh) begin
+          started <= 1'b1;
+          if (started) begin
             number <= number + 16'd1;
           end
           dump_push <= valid & ~invalid_now;
