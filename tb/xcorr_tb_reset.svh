@@ -1,0 +1,260 @@
+  localparam int ACCESS_WRITE = 0;
+  localparam int ACCESS_READ = 1;
+  localparam int ACCESS_TEMPLATE = 2;
+
+  longint reset_fall_edge;
+  int access_response;
+  logic [31:0] access_data;
+  longint access_accept_edge;
+  longint access_answer_edge;
+
+  task automatic timed_reset(input bit core, input bit axi, input int delay_cycles);
+    wait_cycles(delay_cycles);
+    reset_fall_edge = edge_count + 1;
+    reset_pulse(core, axi);
+  endtask
+
+  task automatic mark_during_reset();
+    wait_cycles(8);
+    mark_alone = 1;
+    wait_cycles(1);
+    mark_alone = 0;
+  endtask
+
+  task automatic sweep_access(input int kind, input logic [31:0] data);
+    int unused_response;
+    logic [31:0] unused_data;
+    access_accept_edge = 0;
+    access_answer_edge = 0;
+    access_address_edge = 0;
+    access_response_edge = 0;
+    case (kind)
+      ACCESS_WRITE: axi_access(1, ADDR_THRESHOLD, data, 4'hf, 0, 16'h0, access_response, unused_response, unused_data);
+      ACCESS_READ: axi_access(0, 16'h0, 32'h0, 4'h0, 1, ADDR_THRESHOLD, unused_response, access_response, access_data);
+      default: axi_access(0, 16'h0, 32'h0, 4'h0, 1, template_address(0, 0), unused_response, access_response, access_data);
+    endcase
+    access_accept_edge = access_address_edge;
+    access_answer_edge = access_response_edge;
+  endtask
+
+  // outcome of an access that a core reset alone met
+  task automatic judge_core_reset(input string what, input int kind, input logic [31:0] original);
+    longint enter_edge;
+    longint exit_edge;
+    enter_edge = core_reset_enter_edge;
+    exit_edge = core_reset_exit_edge;
+    if (access_response == TIMED_OUT || access_response == ABORTED) begin
+      fail($sformatf("%0s: access not answered", what));
+      return;
+    end
+    if (access_accept_edge > enter_edge && access_accept_edge <= exit_edge)
+      fail($sformatf("%0s: access taken at edge %0d while the core is in reset (%0d to %0d)", what,
+                     access_accept_edge, enter_edge, exit_edge));
+    if (access_accept_edge > exit_edge) begin
+      if (access_response != OKAY)
+        fail($sformatf("%0s: access taken after the reset answered %0d", what, access_response));
+      else if (kind == ACCESS_READ && access_data[7:0] !== 8'h40)
+        fail($sformatf("%0s: THRESHOLD read after the reset returned %08h", what, access_data));
+    end else begin
+      if (access_answer_edge < reset_fall_edge && access_response != OKAY)
+        fail($sformatf("%0s: access finished before the reset answered %0d", what, access_response));
+      if (access_answer_edge > enter_edge + 4 && access_response != SLVERR)
+        fail($sformatf("%0s: access cut by the core reset answered %0d at edge %0d (reset from %0d)", what,
+                       access_response, access_answer_edge, enter_edge));
+      if (access_answer_edge > exit_edge + 8)
+        fail($sformatf("%0s: access cut by the core reset answered only at edge %0d", what, access_answer_edge));
+    end
+    if (access_response == OKAY && kind != ACCESS_WRITE && access_accept_edge <= enter_edge
+        && access_data !== original)
+      fail($sformatf("%0s: read returned %08h, expected %08h", what, access_data, original));
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    logic [31:0] template_word;
+    s_axi_aresetn = 1'b1;
+    #(period_ns * RESET_CYCLES + period_ns * 0.3);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    check_in_ready_returns("core reset from the start");
+    reset_pulse(0, 1);
+    access_after_reset(ADDR_ID, ID_VALUE, "AXI reset after the core reset");
+    expect_read(ADDR_CTRL, 32'h0, 32'h3, "CTRL after the core reset");
+    expect_read(ADDR_TEMPLATE_LEN, 32'd64, 32'h7f, "TEMPLATE_LEN after the core reset");
+
+    // in mid-traffic and mid-access
+    case_begin("tag");
+    if (!case_loaded) return;
+    report_policy = REPORT_RANDOM;
+    while (report_words.size() < 4 && stream_next < stream_length) @(clk_tick);
+    if (report_words.size() < 4) fail("reset_core: no report traffic before the reset");
+    report_policy = REPORT_HOLD;
+    wait_cycles(20);
+    if (!rpt_valid) note("reset_core: no report word waits when the reset comes");
+    fork
+      sweep_access(ACCESS_WRITE, 32'h0000_0021);
+      timed_reset(1, 0, 3);
+      mark_during_reset();
+    join
+    first_read_after_reset(ADDR_THRESHOLD, value, "core reset in mid-traffic");
+    judge_core_reset("core reset during a write", ACCESS_WRITE, 32'h0);
+    if (value !== ((access_accept_edge > core_reset_exit_edge && access_response == OKAY) ? 32'h21 : 32'h40))
+      fail($sformatf("core reset in mid-traffic: THRESHOLD reads %08h", value));
+    stream_on = 0;
+    report_policy = REPORT_READY;
+    check_in_ready_returns("core reset in mid-traffic");
+    expect_read(ADDR_CTRL, 32'h0, 32'h3, "CTRL after the core reset in mid-traffic");
+    expect_read(ADDR_INTEG_COUNT, 32'h0, 32'hffff, "INTEG_COUNT after the core reset in mid-traffic");
+    expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after the core reset in mid-traffic");
+
+    // in a template read through the partition
+    read_ok(template_address(2, 1), template_word);
+    fork
+      sweep_access(ACCESS_TEMPLATE, 32'h0);
+      timed_reset(1, 0, 4);
+    join
+    access_after_reset(template_address(2, 1), template_word, "core reset during a template read");
+    judge_core_reset("core reset during a template read", ACCESS_TEMPLATE, template_word);
+
+    // the first results updated the reset come from this run alone
+    run_case("tag");
+  endtask
+
+  task automatic run_reset_axi();
+    logic [31:0] value;
+    int offset;
+    rst_n = 1'b1;
+    #(period_ns * RESET_CYCLES + period_ns * 0.3);
+    s_axi_aresetn = 1'b1;
+    wait_cycles(4);
+    reset_pulse(1, 0);
+    access_after_reset(ADDR_ID, ID_VALUE, "core reset after the AXI reset");
+
+    // AXI resets while the core correlates: the results must not change
+    case_begin("longint");
+    if (!case_loaded) return;
+    offset = 0;
+    while (stream_next + 2000 < stream_length) begin
+      wait_cycles(500);
+      fork
+        sweep_access(offset % 2 == 0 ? ACCESS_READ : ACCESS_TEMPLATE, 32'h0);
+        timed_reset(0, 1, offset % 16);
+      join
+      if (access_response != ABORTED && access_response != OKAY)
+        fail($sformatf("AXI reset during a read: finished read answered %0d", access_response));
+      access_after_reset(ADDR_THRESHOLD, {24'h0, threshold_shadow}, "AXI reset in mid-traffic");
+      expect_read(ADDR_TEMPLATE_LEN, 32'(template_length), 32'h7f, "TEMPLATE_LEN kept through the AXI reset");
+      expect_read(ADDR_INTEG_LEN, 32'(integration_length), 32'h7fff, "INTEG_LEN kept through the AXI reset");
+      expect_read(ADDR_CTRL, {30'h0, irq_enable_shadow, enable_shadow}, 32'h3, "CTRL kept through the AXI reset");
+      offset++;
+    end
+    case_end("longint");
+
+    // a write that the AXI reset cuts
+    write_ok(ADDR_THRESHOLD, 32'h11);
+    fork
+      sweep_access(ACCESS_WRITE, 32'h22);
+      timed_reset(0, 1, 3);
+    join
+    read_ok(ADDR_THRESHOLD, value);
+    if (access_response == OKAY && value[7:0] != 8'h22)
+      fail($sformatf("AXI reset after a finished write: THRESHOLD is %02h", value[7:0]));
+    if (value[7:0] != 8'h11 && value[7:0] != 8'h22)
+      fail($sformatf("AXI reset during a write: THRESHOLD is %02h, neither old nor new", value[7:0]));
+  endtask
+
+  task automatic run_reset_both();
+    #(period_ns * RESET_CYCLES + period_ns * 0.3);
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    wait_cycles(4);
+    access_after_reset(ADDR_ID, ID_VALUE, "both resets from the start");
+
+    case_begin("marks");
+    if (!case_loaded) return;
+    while (stream_next < stream_length / 2) @(clk_tick);
+    report_policy = REPORT_RANDOM;
+    fork
+      sweep_access(ACCESS_WRITE, 32'h0000_0021);
+      timed_reset(1, 1, 3);
+      mark_during_reset();
+    join
+    if (access_response != ABORTED && access_response != OKAY)
+      fail($sformatf("both resets during a write: the write answered %0d", access_response));
+    stream_on = 0;
+    report_policy = REPORT_READY;
+    access_after_reset(ADDR_THRESHOLD, 32'h40, "both resets in mid-traffic");
+    check_in_ready_returns("both resets in mid-traffic");
+    expect_read(ADDR_CTRL, 32'h0, 32'h3, "CTRL after both resets");
+    expect_read(ADDR_TEMPLATE_LEN, 32'd64, 32'h7f, "TEMPLATE_LEN after both resets");
+    expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after both resets");
+    run_case("marks");
+  endtask
+
+  // every clk cycle of an access, for each reset alone and both together
+  task automatic run_reset_sweep();
+    longint length [3];
+    logic [31:0] template_word;
+    logic [31:0] value;
+    int iterations;
+    string what;
+    power_up(1, 1);
+    ready_percent = 100;
+    template_word = {16'h0, 16'($urandom)};
+    write_ok(template_address(0, 0), template_word);
+    write_ok(ADDR_THRESHOLD, 32'h11);
+    for (int kind = 0; kind < 3; kind++) begin
+      @(axi_tick);
+      sweep_access(kind, 32'h11);
+      length[kind] = access_response_edge - access_start_edge + 4;
+      $display("access %0d takes %0d clk cycles", kind, length[kind] - 4);
+    end
+
+    iterations = 0;
+    for (int reset_kind = 0; reset_kind < 3; reset_kind++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int delay = 0; delay <= length[kind]; delay++) begin
+          bit core;
+          bit axi;
+          logic [31:0] expected;
+          core = reset_kind != 1;
+          axi = reset_kind != 0;
+          what = $sformatf("%0s reset %0d cycles into a %0s", reset_kind == 0 ? "core" : reset_kind == 1 ? "AXI" : "core and AXI",
+                           delay, kind == ACCESS_WRITE ? "write" : kind == ACCESS_READ ? "read" : "template read");
+          write_ok(ADDR_THRESHOLD, 32'h11);
+          @(axi_tick);
+          fork
+            sweep_access(kind, 32'h22);
+            timed_reset(core, axi, delay);
+          join
+          first_read_after_reset(ADDR_THRESHOLD, value, what);
+          if (reset_kind == 0) begin
+            judge_core_reset(what, kind, kind == ACCESS_TEMPLATE ? template_word : 32'h11);
+            expected = (kind == ACCESS_WRITE && access_response == OKAY && access_accept_edge > core_reset_exit_edge)
+                       ? 32'h22 : 32'h40;
+          end else begin
+            if (access_response != ABORTED && access_response != OKAY)
+              fail($sformatf("%0s: finished access answered %0d", what, access_response));
+            if (access_response == OKAY && kind != ACCESS_WRITE
+                && access_data !== (kind == ACCESS_TEMPLATE ? template_word
+                                    : (core && access_accept_edge > core_reset_exit_edge) ? 32'h40 : 32'h11))
+              fail($sformatf("%0s: finished read returned %08h", what, access_data));
+            if (kind == ACCESS_WRITE && access_response == OKAY && (!core || access_accept_edge > core_reset_exit_edge))
+              expected = 32'h22;
+            else
+              expected = core ? 32'h40 : 32'h11;
+          end
+          if (reset_kind == 1 && kind == ACCESS_WRITE && access_response == ABORTED) begin
+            if (value[7:0] != 8'h11 && value[7:0] != 8'h22)
+              fail($sformatf("%0s: THRESHOLD reads %08h, neither old nor new", what, value));
+          end else if (value !== expected) begin
+            fail($sformatf("%0s: THRESHOLD reads %08h, expected %08h", what, value, expected));
+          end
+          if (kind == ACCESS_TEMPLATE)
+            expect_read(template_address(0, 0), template_word, 32'hffff, {what, ": template word"});
+          iterations++;
+        end
+      end
+    end
+    $display("%0d resets swept", iterations);
+  endtask
