@@ -349,6 +349,12 @@ the resets directly.
        there and its response is dropped. The core's registers keep their
        values.
 
+Both resets must be applied together at power-up, for at least the minimum
+length with ``clk`` running, because every flop powers up at random and the
+synchronizers themselves need three edges to reach their domains; until then
+neither domain's state is defined. A reset of one domain alone is defined only
+after that.
+
 The lengths cover the synchronizer and its extra flop (three cycles), the bridge's handshake (two
 ``axi_clk`` cycles) and a margin. Both asserted together for the same length
 also clear the clock divider. After either reset ends, the first access is

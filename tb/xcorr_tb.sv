@@ -501,7 +501,7 @@ module xcorr_tb;
     end
   endfunction
 
-  // AXI monitor: values that the next axi_clk edge samples
+  // AXI monitor, holding what the next axi_clk edge samples
   bit awready_seen;
   bit wready_seen;
   bit arready_seen;
@@ -804,7 +804,7 @@ module xcorr_tb;
     end
   endtask
 
-  // first access once a reset ends: it is offered before the slave can take it
+  // first access after a reset, offered before the slave can take it
   task automatic first_read_after_reset(input logic [15:0] address, output logic [31:0] data, input string what);
     int response;
     longint exit_edge;

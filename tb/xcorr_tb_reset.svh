@@ -82,7 +82,7 @@
     expect_read(ADDR_CTRL, 32'h0, 32'h3, "CTRL after the core reset");
     expect_read(ADDR_TEMPLATE_LEN, 32'd64, 32'h7f, "TEMPLATE_LEN after the core reset");
 
-    // in mid-traffic and mid-access
+    // mid-traffic and mid-access
     case_begin("tag");
     if (!case_loaded) return;
     report_policy = REPORT_RANDOM;
@@ -116,7 +116,7 @@
     access_after_reset(template_address(2, 1), template_word, "core reset during a template read");
     judge_core_reset("core reset during a template read", ACCESS_TEMPLATE, template_word);
 
-    // the first results updated the reset come from this run alone
+    // first results after the reset
     run_case("tag");
   endtask
 
