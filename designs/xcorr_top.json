@@ -81,7 +81,8 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14",
       "+test=mbist"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/xcorr_model.py",
