@@ -22,6 +22,22 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/grid_$net.rpt
 }
 
+# The repairs after the tree take out buffers for area, port buffers too, so
+# the buffer on each port net is kept as it stands now.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[get_property [get_lib_cells [[$inst getMaster] getName]] is_buffer]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+
 write_db $out/4_3_place.odb
 write_def $out/4_place.def
 write_verilog $out/4_place.v

@@ -22,12 +22,64 @@ if {[llength $sdc_warnings] > 0} {
   lappend failures "[llength $sdc_warnings] constraints match nothing or the wrong kind"
 }
 
-check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $out/check_setup.rpt
+check_setup -verbose -no_clock -generated_clocks > $out/check_setup.rpt
 set report [open $out/check_setup.rpt]
 set setup_lines [lsearch -all -inline -regexp [split [read $report] \n] {\S}]
 close $report
 if {[llength $setup_lines] > 0} {
   lappend failures "check_setup: [lindex $setup_lines 0]"
+}
+
+# Sign-off counts two kinds of endpoint as constrained that check_setup lists:
+# an output port that is the source of a clock, and a pin whose every
+# startpoint is an input port bounded to it by set_max_delay (an asynchronous
+# reset into its synchronizer).
+set clock_source_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port] && [get_property $source direction] eq "output"} {
+      lappend clock_source_ports [get_full_name $source]
+    }
+  }
+}
+
+check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
+set report [open $out/unconstrained.rpt]
+set endpoint_names [lmap line [lsearch -all -inline -regexp [split [read $report] \n] {^\s+\S}] {string trim $line}]
+close $report
+set exempt [open $out/unconstrained_exempt.rpt w]
+set unconstrained {}
+foreach name $endpoint_names {
+  if {$name in $clock_source_ports} {
+    puts $exempt "$name clock source"
+    continue
+  }
+  set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+  if {[llength $pin] != 1} {
+    lappend unconstrained $name
+    continue
+  }
+  set starts [get_fanin -to $pin -startpoints_only]
+  set bounded [expr {[llength $starts] > 0}]
+  foreach start $starts {
+    set is_input [expr {[get_property $start is_port] && [get_property $start direction] eq "input"}]
+    set bounds 0
+    if {$is_input} {
+      foreach path [find_timing_paths -from $start -to $pin -path_delay max] {
+        incr bounds [$path is_path_delay]
+      }
+    }
+    if {$bounds == 0} { set bounded 0 }
+  }
+  if {$bounded} {
+    puts $exempt "$name max delay from [join [lmap start $starts {get_full_name $start}] {, }]"
+  } else {
+    lappend unconstrained $name
+  }
+}
+close $exempt
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 4]"
 }
 
 set block [ord::get_db_block]

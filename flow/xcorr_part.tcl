@@ -75,7 +75,9 @@ set sram_candidates 24
 set setup_margin 0.1
 set hold_margin 0.1
 
-# routing
+# routing, with no margin on slew and load at global route, since the
+# partition met sign-off's limits without one
+set limit_margin 0
 set antenna_margin 30
 set routed_setup_margin 0.05
 set routed_hold_margin 0.05

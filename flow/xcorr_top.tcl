@@ -96,7 +96,10 @@ set sram_candidates 24
 set setup_margin 0.1
 set hold_margin 0.1
 
-# routing
+# routing, with slew and load kept 15% under their limits at global route,
+# because sign-off extracts the slow corner at maximum RC, about 11% above
+# the flow's nominal rules
+set limit_margin 15
 set antenna_margin 30
 set routed_setup_margin 0.05
 set routed_hold_margin 0.05

@@ -7,3 +7,9 @@ backend_part,xcorr_part,detailed route,1.166,0.000,0.090,44,0,658780
 backend_top_trial,xcorr_top,detailed route,-1.416,-1.416,0.049,643,0,719511
 backend_part_lanes12,xcorr_part,detailed route,0.863,0.000,0.097,27,0,612111
 signoff_xcorr_part_1,xcorr_part,whole sign-off,1.030,0.000,0.090,,0,612111
+backend_top_gate,xcorr_top,global placement (gate failed),,,,,,
+backend_top_first,xcorr_top,detailed route,1.049,0.000,0.085,16,0,710296
+backend_top_second,xcorr_top,detailed route,0.708,0.000,0.094,15,0,711570
+backend_top_third,xcorr_top,detailed route,1.188,0.000,0.086,15,0,709019
+backend_top_groute,xcorr_top,global route,0.861,0.000,0.071,928,,
+backend_top,xcorr_top,detailed route,1.017,0.000,0.102,928,0,723786
