@@ -61,3 +61,8 @@ reason = "test mode bypasses the reset synchronizers so that the tester controls
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock trees; transparent while their clock is low"
+
+# the kit's extra rules take hours on a die of this area; the main rules run on
+# every pass, and the extra rules run on the partitions at their own level
+[decks]
+extra_rules = false
