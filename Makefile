@@ -25,6 +25,12 @@ FLOW_COMMON := flow/kit.tcl flow/open.tcl
 
 all: final-part final-top
 
+# every level from the netlists to GDS, then the whole sign-off of each level
+# and the project's own checks
+.PHONY: signoff
+signoff: final-part final-top
+	bash scripts/signoff_all.sh
+
 test:
 	bash scripts/ci_checks.sh
 
