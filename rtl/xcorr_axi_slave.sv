@@ -50,6 +50,10 @@ module xcorr_axi_slave (
 
   state_t state;
 
+  logic write_ready;
+  logic read_ready;
+  logic write_taken;
+  logic read_taken;
   logic core_ready;
   logic accept_ok;
   logic finish;
@@ -58,6 +62,17 @@ module xcorr_axi_slave (
 
   assign core_ready = core_rst_n && core_warn_n;
   assign accept_ok = core_warn_n && axi_warn_n;
+
+  // The readies are cut as soon as the core reset warning falls, because the
+  // core can enter reset between two axi_clk edges, after the ready flop was
+  // set. This path starts on clk and has half an axi_clk cycle to the pins.
+  assign s_axi_awready = write_ready && core_warn_n;
+  assign s_axi_wready = write_ready && core_warn_n;
+  assign s_axi_arready = read_ready && core_warn_n;
+
+  // transfers as the master sees them
+  assign write_taken = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
+  assign read_taken = s_axi_arready && s_axi_arvalid;
 
   // end of an access
   always_comb begin
@@ -79,13 +94,13 @@ module xcorr_axi_slave (
 
   // payload
   always_ff @(posedge axi_clk) begin
-    if (state == WRITE_ACCEPT) begin
+    if (state == WRITE_ACCEPT && write_taken) begin
       req_write <= 1'b1;
       req_addr <= s_axi_awaddr[15:2];
       req_wdata <= s_axi_wdata;
       req_wstrb <= s_axi_wstrb;
     end
-    if (state == READ_ACCEPT) begin
+    if (state == READ_ACCEPT && read_taken) begin
       req_write <= 1'b0;
       req_addr <= s_axi_araddr[15:2];
     end
@@ -97,9 +112,8 @@ module xcorr_axi_slave (
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       state <= IDLE;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
       s_axi_rvalid <= 1'b0;
@@ -110,25 +124,24 @@ module xcorr_axi_slave (
       case (state)
         IDLE: begin
           if (accept_ok && s_axi_awvalid && s_axi_wvalid) begin
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
+            write_ready <= 1'b1;
             state <= WRITE_ACCEPT;
           end else if (accept_ok && s_axi_arvalid) begin
-            s_axi_arready <= 1'b1;
+            read_ready <= 1'b1;
             state <= READ_ACCEPT;
           end
         end
 
-        // a master that drops valid here is in reset and nothing was transferred
+        // nothing transfers where the master is in reset and dropped valid, or
+        // where the core reset warning cut the ready
         WRITE_ACCEPT: begin
-          s_axi_awready <= 1'b0;
-          s_axi_wready <= 1'b0;
-          state <= (s_axi_awvalid && s_axi_wvalid) ? POST : IDLE;
+          write_ready <= 1'b0;
+          state <= write_taken ? POST : IDLE;
         end
 
         READ_ACCEPT: begin
-          s_axi_arready <= 1'b0;
-          state <= s_axi_arvalid ? POST : IDLE;
+          read_ready <= 1'b0;
+          state <= read_taken ? POST : IDLE;
         end
 
         POST: begin
