@@ -67,12 +67,15 @@ module xcorr_cic (
     end
   end
 
+  // The gates of the reset flops below stay open while rst_n is low, so that
+  // the reset also acts at a clock edge. A simulation that starts with rst_n
+  // already low sees no falling edge and would keep the power-up values.
   assign integrate_enable = {integrate_valid, in_valid};
 
   for (genvar stage = 0; stage < 3; stage++) begin : g_integrate_gate
     xcorr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (integrate_enable[stage]),
+      .enable      (integrate_enable[stage] || !rst_n),
       .test_enable (test_mode),
       .gated_clk   (integrate_clk[stage])
     );
@@ -138,7 +141,7 @@ module xcorr_cic (
   for (genvar stage = 0; stage < 5; stage++) begin : g_comb_gate
     xcorr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (comb_enable[stage]),
+      .enable      (comb_enable[stage] || !rst_n),
       .test_enable (test_mode),
       .gated_clk   (comb_clk[stage])
     );

@@ -575,9 +575,10 @@ module xcorr_correlator #(
     end
   end
 
+  // open during reset, as in the decimator
   xcorr_clock_gate u_meta_gate (
     .clk         (clk),
-    .enable      (copy),
+    .enable      (copy || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (meta_clk)
   );
