@@ -62,6 +62,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# reset bypass muxes stay as instantiated, so the raw reset reaches nothing
+# but the synchronizers in the functional modes
+set bypasses [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_mux2_1" *]
+if {[llength $bypasses]} {
+  set_dont_touch $bypasses
+}
+
 synthesize -stages $out/synth_stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
