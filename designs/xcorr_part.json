@@ -36,6 +36,7 @@
   "bench": {
     "top": "xcorr_tb",
     "files": [
+      "rtl/xcorr_reset_bypass.sv",
       "rtl/xcorr_reset_sync.sv",
       "rtl/xcorr_clock_div.sv",
       "rtl/xcorr_axi_slave.sv",

@@ -19,6 +19,7 @@
     "rtl/xcorr_bist_check.sv",
     "rtl/xcorr_bist_collar.sv",
     "rtl/xcorr_part.sv",
+    "rtl/xcorr_reset_bypass.sv",
     "rtl/xcorr_reset_sync.sv",
     "rtl/xcorr_clock_div.sv",
     "rtl/xcorr_axi_slave.sv",

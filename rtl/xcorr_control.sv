@@ -81,7 +81,12 @@ module xcorr_control (
   logic axi_clk;
 
   // in test mode rst_n also drives the slave reset
-  assign axi_reset_in_n = test_mode ? rst_n : s_axi_aresetn;
+  xcorr_reset_bypass u_axi_reset_select (
+    .test_mode    (test_mode),
+    .functional_n (s_axi_aresetn),
+    .test_n       (rst_n),
+    .reset_n      (axi_reset_in_n)
+  );
 
   xcorr_reset_sync u_core_reset (
     .clk         (clk),

@@ -18,7 +18,18 @@ module xcorr_reset_sync (
     stage3 <= stage2;
   end
 
-  assign warn_n = test_mode ? reset_in_n : stage2;
-  assign reset_out_n = test_mode ? reset_in_n : stage3;
+  xcorr_reset_bypass u_warn_bypass (
+    .test_mode    (test_mode),
+    .functional_n (stage2),
+    .test_n       (reset_in_n),
+    .reset_n      (warn_n)
+  );
+
+  xcorr_reset_bypass u_reset_bypass (
+    .test_mode    (test_mode),
+    .functional_n (stage3),
+    .test_n       (reset_in_n),
+    .reset_n      (reset_out_n)
+  );
 
 endmodule

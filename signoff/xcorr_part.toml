@@ -57,3 +57,9 @@ output_ns = [0.0, 20.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# the peak workload is the streaming part of the workload run, without the
+# configuration and idle time around it
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

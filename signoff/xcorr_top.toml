@@ -53,7 +53,7 @@ reason = "both resets are asynchronous board inputs, taken through two flops on 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "s_axi_aresetn"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester controls the reset directly"
 
@@ -66,3 +66,14 @@ reason = "lockup latches where a scan chain passes between clock trees; transpar
 # every pass, and the extra rules run on the partitions at their own level
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word-aligned and the interface ignores address bits 1:0"
+
+# the peak workload is the streaming part of the workload run, without the
+# configuration and idle time around it
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
