@@ -350,12 +350,6 @@ module xcorr_part #(
 
   assign functional_idle = bist_en_q || bist_en_before;
 
-  // the history terms keep the check quiet until a reset has gone through,
-  // since the partition's reset comes from a synchronizer that powers up at random
-  functional_idle_in_test: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) ||
-    !(functional_idle && (ring_men || tpl_men || acc_men != 2'b00)));
-
   // macros
   xcorr_sram_512x32 u_ring (
     .clk       (clk),

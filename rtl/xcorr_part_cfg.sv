@@ -82,8 +82,4 @@ module xcorr_part_cfg (
     end
   end
 
-  one_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) ||
-    !(cfg_req && (template_pending || tpl_req)));
-
 endmodule

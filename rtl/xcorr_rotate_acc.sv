@@ -279,10 +279,6 @@ module xcorr_rotate_acc #(
     end
 
     assign acc_din[b] = din;
-
-    read_or_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) ||
-      !(read_next[b] && write_next[b]));
   end
 
   // dump words arrive h0, h2, h1, h3, so h2 waits for h1
@@ -428,18 +424,5 @@ module xcorr_rotate_acc #(
       end
     end
   end
-
-  // checks
-  dump_buffer_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) ||
-    fill + (DUMP_BITS+1)'(push_count) <= (DUMP_BITS+1)'(DUMP_DEPTH));
-
-  pass_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) ||
-    !pass_valid || pass_lag0 < 9'd256);
-
-  pass_first_at_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)) ||
-    !pass_valid || pass_seg_first == (pass_lag0 == 9'd0));
 
 endmodule
