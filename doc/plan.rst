@@ -394,8 +394,9 @@ backgrounds and full bit masks. The partitions compare their own read data and
 keep a sticky fail bit per macro; the top does the same for the two magnitude
 SRAMs. ``mbist_done`` rises when the test ends and stays high, with
 ``mbist_fail`` valid, until ``mbist_en`` falls or the core is reset. While
-``mbist_en`` is high, ``in_ready`` is low and the time base is idle; afterwards
-the time base starts unaligned. ``A_BIST_EN`` changes only with every enable of
+the test runs, from that reset release until ``mbist_en`` falls, ``in_ready``
+is low and the time base is idle; afterwards the time base starts unaligned.
+``mbist_en`` rising at any other time starts nothing. ``A_BIST_EN`` changes only with every enable of
 the macro low in the cycle before and after. The test takes ``10 * 512`` cycles
 plus about 20.
 

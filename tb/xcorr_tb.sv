@@ -170,6 +170,7 @@ module xcorr_tb;
   // axi_clk_out phase
   bit axi_high;
   bit axi_high_previous;
+  bit test_mode_previous;
   int both_reset_edges;
   int edges_after_both;
 
@@ -181,6 +182,7 @@ module xcorr_tb;
     axi_reset_acted = 0;
     axi_high = 0;
     axi_high_previous = 0;
+    test_mode_previous = 0;
     both_reset_edges = 0;
     edges_after_both = 100;
   end
@@ -213,7 +215,9 @@ module xcorr_tb;
     end else begin
       edges_after_both++;
     end
-    if (edge_count > 5) begin
+    if (test_mode) begin
+      if (!axi_high) fail("axi_clk_out low in the high phase of clk in test mode");
+    end else if (edge_count > 5 && !test_mode_previous) begin
       if (both_in_reset && both_reset_edges >= 3) begin
         if (axi_high) fail("axi_clk_out high while both domains are in reset");
       end else if (!both_in_reset && edges_after_both >= 0 && edges_after_both < 2) begin
@@ -225,6 +229,7 @@ module xcorr_tb;
       end
     end
     axi_high_previous = axi_high;
+    test_mode_previous = test_mode;
   endtask
 
   // shadows of the configuration
@@ -834,10 +839,11 @@ module xcorr_tb;
     if (!in_ready) fail($sformatf("%0s: in_ready still low 16 cycles after the core left reset", what));
   endtask
 
-  task automatic power_up(input bit core, input bit axi);
-    rst_n = core ? 1'b0 : 1'b1;
-    s_axi_aresetn = axi ? 1'b0 : 1'b1;
-    #(period_ns * (2 * RESET_CYCLES) + period_ns * 0.3);
+  // both resets from time zero, released at a random point after exactly RESET_CYCLES rising edges
+  task automatic power_up();
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    #(period_ns * (RESET_CYCLES - 0.4) + period_ns * 0.8 * real'($urandom % 1000) / 1000.0);
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
     wait_cycles(4);
@@ -1104,10 +1110,15 @@ module xcorr_tb;
     case_end(name);
   endtask
 
+  function automatic real edge_time_ns(input longint edge_number);
+    return (real'(edge_number) - 0.5) * period_ns;
+  endfunction
+
   // runs
   task automatic run_workload();
     real window_us;
-    power_up(1, 1);
+    longint correlate_edge;
+    power_up();
     run_case("workload");
     if (stream_last_edge > stream_first_edge) begin
       window_us = real'(stream_last_edge - stream_first_edge) * period_ns / 1000.0;
@@ -1115,12 +1126,23 @@ module xcorr_tb;
     end else begin
       fail("no streaming window to measure");
     end
+
+    // power window, from the sample that lets the first segment start to the last sample
+    correlate_edge = 0;
+    if (segments.size() > 0 && slot_close_edge.exists(segments[0].start_slot + SEGMENT_READY_SLOTS - 1))
+      correlate_edge = slot_close_edge[segments[0].start_slot + SEGMENT_READY_SLOTS - 1];
+    if (correlate_edge == 0 || correlate_edge >= stream_last_edge) begin
+      fail("workload: the stream ends before the first segment can start");
+    end else begin
+      $display("FIGURE stream_start_ns %0.1f", edge_time_ns(correlate_edge));
+      $display("FIGURE stream_end_ns %0.1f", edge_time_ns(stream_last_edge));
+    end
   endtask
 
   task automatic run_tag();
     list_t lists[$];
     bit seen [4];
-    power_up(1, 1);
+    power_up();
     run_case("tag");
     split_lists("tag", report_words, lists);
     for (int carrier = 0; carrier < 4; carrier++) seen[carrier] = 0;
@@ -1138,14 +1160,14 @@ module xcorr_tb;
   endtask
 
   task automatic run_marks();
-    power_up(1, 1);
+    power_up();
     run_case("marks");
     if (missed_count == 0) fail("marks: the case has no missing mark");
     if (realign_count < 2) fail("marks: the case has no realignment after the first mark");
   endtask
 
   task automatic run_longint();
-    power_up(1, 1);
+    power_up();
     run_case("longint");
   endtask
 
@@ -1159,7 +1181,7 @@ module xcorr_tb;
     int dumps;
     int dropped;
     logic [31:0] value;
-    power_up(1, 1);
+    power_up();
     load_case("workload");
     if (!case_loaded) return;
     report_words.delete();
@@ -1234,7 +1256,7 @@ module xcorr_tb;
     longint start_edge;
     longint done_edge;
     mbist_en = 1'b1;
-    power_up(1, 1);
+    power_up();
     start_edge = core_reset_exit_edge;
     mark_alone = 1;
     wait_cycles(1);
@@ -1266,7 +1288,34 @@ module xcorr_tb;
     check_in_ready_returns("after the memory test");
     write_ok(ADDR_STATUS, 32'h0000_0010);
     expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after clearing the memory test bit");
+
+    // tests cut short around the end of the core reset and in mid-test
+    for (int delay = 0; delay < 7; delay++) abort_mbist(delay);
+    abort_mbist(1500);
+    expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after memory tests cut short");
     run_case("longint");
+  endtask
+
+  task automatic abort_mbist(input int delay);
+    string what;
+    longint fall_edge;
+    what = $sformatf("memory test cut %0d cycles after rst_n rose", delay);
+    fork
+      reset_pulse(1, 0);
+      begin
+        wait_cycles(4);
+        mbist_en = 1'b1;
+      end
+    join
+    wait_cycles(delay);
+    mbist_en = 1'b0;
+    fall_edge = edge_count;
+    check_in_ready_returns(what);
+    while (edge_count < fall_edge + 8) @(clk_tick);
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      if (mbist_done) fail({what, ": mbist_done high after mbist_en fell"});
+      @(clk_tick);
+    end
   endtask
 
   // watchdog

@@ -231,8 +231,9 @@
     int list_count [4];
     int previous_key;
     logic [31:0] status;
+    logic [31:0] searched_before [4];
 
-    power_up(1, 1);
+    power_up();
     ready_percent = 60;
     axi_at_rest(template_idle, magnitude_idle);
 
@@ -422,13 +423,41 @@
     expect_read(ADDR_INTEG_COUNT, original, 32'hffff, "INTEG_COUNT while no mark came after enable");
     expect_read(ADDR_MISSED_MARKS, value, 32'hffff, "MISSED_MARKS while no mark came after enable");
     expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS while no mark came after enable");
+    write_ok(ADDR_THRESHOLD, 32'hff);
+    for (int carrier = 0; carrier < 4; carrier++)
+      read_ok(carrier_address(ADDR_CARRIER_STATUS, carrier), searched_before[carrier]);
+
+    // the mark comes in a cycle with no transfer, so it marks the next sample
     stream_length = 800;
     stream_data = new[stream_length];
-    foreach (stream_data[index]) stream_data[index] = {index == 0, 32'($urandom)};
+    foreach (stream_data[index]) stream_data[index] = {1'b0, 32'($urandom)};
+    mark_alone = 1;
+    wait_cycles(1);
+    mark_alone = 0;
+    wait_cycles(2);
     start_stream();
     finish_stream(20000);
     wait_cycles(100);
     expect_read(ADDR_STATUS, 32'h1, 32'hffff_ffff, "STATUS after the first mark that follows enable");
     expect_read(ADDR_INTEG_COUNT, 32'h0, 32'hffff, "INTEG_COUNT after the realignment");
     if (report_words.size() != 0) fail("axi: reports after the configuration write that ended the run");
+
+    // one integration searched at a threshold that no lag reaches
+    stream_length = 8 * (2 * 128 + SEGMENT_READY_SLOTS + 8) - 800;
+    stream_data = new[stream_length];
+    foreach (stream_data[index]) stream_data[index] = {(index + 800) % 1024 == 0, 32'($urandom)};
+    start_stream();
+    finish_stream(40000);
+    wait_cycles(6000);
+    if (report_words.size() != 0) fail("axi: a search with no peak above the threshold sent a report");
+    read_window();
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      logic [63:0] expected[$];
+      search_peaks(carrier, 16'h0, 8'hff, expected);
+      if (expected.size() != 0) fail($sformatf("axi: carrier %0d has a lag above 16 times the mean", carrier));
+      expect_read(carrier_address(ADDR_CARRIER_STATUS, carrier), searched_before[carrier] + 32'h0001_0000,
+                  32'hffff_0003, "axi: CARRIER_STATUS after a search with no peak");
+    end
+    expect_read(ADDR_STATUS, 32'h1, 32'hffff_ffff, "STATUS after a search with no peak");
+    expect_read(ADDR_INTEG_COUNT, 32'(integration_number), 32'hffff, "axi: INTEG_COUNT after a search with no peak");
   endtask

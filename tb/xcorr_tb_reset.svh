@@ -72,15 +72,22 @@
   task automatic run_reset_core();
     logic [31:0] value;
     logic [31:0] template_word;
-    s_axi_aresetn = 1'b1;
-    #(period_ns * RESET_CYCLES + period_ns * 0.3);
-    rst_n = 1'b1;
-    wait_cycles(4);
-    check_in_ready_returns("core reset from the start");
-    reset_pulse(0, 1);
-    access_after_reset(ADDR_ID, ID_VALUE, "AXI reset after the core reset");
-    expect_read(ADDR_CTRL, 32'h0, 32'h3, "CTRL after the core reset");
+    power_up();
+    check_in_ready_returns("both resets at power-up");
+
+    // each reset alone at rest
+    write_ok(ADDR_THRESHOLD, 32'h0000_005a);
+    write_ok(ADDR_TEMPLATE_LEN, 32'd5);
+    reset_pulse(1, 0);
+    access_after_reset(ADDR_THRESHOLD, 32'h40, "core reset alone at rest");
+    check_in_ready_returns("core reset alone at rest");
     expect_read(ADDR_TEMPLATE_LEN, 32'd64, 32'h7f, "TEMPLATE_LEN after the core reset");
+    write_ok(ADDR_THRESHOLD, 32'h0000_005b);
+    reset_pulse(0, 1);
+    access_after_reset(ADDR_THRESHOLD, 32'h5b, "AXI reset alone at rest");
+    expect_read(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after the AXI reset");
+    expect_read(ADDR_CTRL, 32'h0, 32'h3, "CTRL after the AXI reset");
+    write_ok(ADDR_THRESHOLD, 32'h0000_0040);
 
     // mid-traffic and mid-access
     case_begin("tag");
@@ -123,12 +130,15 @@
   task automatic run_reset_axi();
     logic [31:0] value;
     int offset;
-    rst_n = 1'b1;
-    #(period_ns * RESET_CYCLES + period_ns * 0.3);
-    s_axi_aresetn = 1'b1;
-    wait_cycles(4);
+    power_up();
+
+    // each reset alone at rest
+    write_ok(ADDR_INTEG_LEN, 32'd7);
+    reset_pulse(0, 1);
+    access_after_reset(ADDR_INTEG_LEN, 32'd7, "AXI reset alone at rest");
     reset_pulse(1, 0);
-    access_after_reset(ADDR_ID, ID_VALUE, "core reset after the AXI reset");
+    access_after_reset(ADDR_INTEG_LEN, 32'd2, "core reset alone at rest");
+    check_in_ready_returns("core reset alone at rest");
 
     // AXI resets while the core correlates: the results must not change
     case_begin("longint");
@@ -164,11 +174,11 @@
   endtask
 
   task automatic run_reset_both();
-    #(period_ns * RESET_CYCLES + period_ns * 0.3);
-    rst_n = 1'b1;
-    s_axi_aresetn = 1'b1;
-    wait_cycles(4);
-    access_after_reset(ADDR_ID, ID_VALUE, "both resets from the start");
+    power_up();
+    access_after_reset(ADDR_ID, ID_VALUE, "both resets at power-up");
+    write_ok(ADDR_THRESHOLD, 32'h0000_0021);
+    reset_pulse(1, 1);
+    access_after_reset(ADDR_THRESHOLD, 32'h40, "both resets at rest");
 
     case_begin("marks");
     if (!case_loaded) return;
@@ -189,6 +199,38 @@
     expect_read(ADDR_TEMPLATE_LEN, 32'd64, 32'h7f, "TEMPLATE_LEN after both resets");
     expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after both resets");
     run_case("marks");
+    check_test_mode();
+  endtask
+
+  // in test mode rst_n reaches both domains without a synchronizer and axi_clk_out is clk
+  task automatic check_test_mode();
+    wait_cycles(4);
+    core_reset_acted = 0;
+    axi_reset_acted = 0;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      @(clk_tick);
+      #(period_ns * 0.1);
+      if (axi_clk_out) fail("axi_clk_out high in the low phase of clk in test mode");
+    end
+    if (!in_ready) fail("test mode: in_ready low before the reset");
+
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    @(clk_tick);
+    if (in_ready) fail("test mode: in_ready high one edge after rst_n fell");
+    if (rpt_valid) fail("test mode: rpt_valid high one edge after rst_n fell");
+    wait_cycles(RESET_CYCLES);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    check_in_ready_returns("test mode");
+
+    // leave test mode through both resets
+    test_mode = 1'b0;
+    reset_pulse(1, 1);
+    access_after_reset(ADDR_ID, ID_VALUE, "both resets after test mode");
+    check_in_ready_returns("both resets after test mode");
   endtask
 
   // every clk cycle of an access, for each reset alone and both together
@@ -198,7 +240,7 @@
     logic [31:0] value;
     int iterations;
     string what;
-    power_up(1, 1);
+    power_up();
     ready_percent = 100;
     template_word = {16'h0, 16'($urandom)};
     write_ok(template_address(0, 0), template_word);
