@@ -65,11 +65,6 @@ from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
 [[coverage.exclude]]
-module = "xcorr_axi_slave"
-text = ["default: state <= IDLE;"]
-reason = "the state register is reset and only takes the seven listed codes, so code 7 is never reached"
-
-[[coverage.exclude]]
 module = "xcorr_sine_rom"
 text = ["default: quarter = 16'd0;"]
 reason = "the fold limits the table index to 0 to 64, so no phase reaches the default"
