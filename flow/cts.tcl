@@ -65,37 +65,51 @@ proc net_arrival {net} {
   late_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
 }
 
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  incr count [llength [$net getBTerms]]
+}
+
+proc mean_arrival {pins} {
+  set latencies {}
+  foreach pin $pins {
+    set arrival [late_arrival $pin]
+    if {$arrival > -1e9 && $arrival < 1e9} { lappend latencies $arrival }
+  }
+  expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Each SRAM is clocked ahead of the registers around it by a buffer of its own,
 # hung from the tree net that brings it closest to the advance.
-set report [open $out/sram_clock.rpt w]
 set sram_buffers {}
+set sram_registers {}
 foreach entry $srams {
   lassign $entry inst root
   set name [$inst getName]
 
   # registers wired to its pins, else every register
-  set latencies {}
+  set register_pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} { continue }
     foreach other [$net getITerms] {
       set register [$other getInst]
       if {[[$register getMaster] getName] ni [dict values $scan_twin]} { continue }
-      set arrival [late_arrival [get_pins [$register getName]/CLK]]
-      if {$arrival > -1e9 && $arrival < 1e9} { lappend latencies $arrival }
+      lappend register_pins [get_pins [$register getName]/CLK]
     }
   }
-  if {[llength $latencies] == 0} {
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"] {
-      lappend latencies [late_arrival $pin]
-    }
+  if {[llength $register_pins] == 0} {
+    set register_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"]
   }
-  set registers [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  set target [expr {$registers - $sram_advance}]
+  dict set sram_registers $name $register_pins
+  set target [expr {[mean_arrival $register_pins] - $sram_advance}]
 
   # the buffer beside the clock pin, outside the halo
   set pin_box [[$inst findITerm A_CLK] getBBox]
@@ -129,17 +143,49 @@ foreach entry $srams {
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
     estimate_parasitics -placement
-    set arrival [late_arrival [get_pins $name/A_CLK]]
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $net $arrival]
+    set advance [expr {[mean_arrival $register_pins] - [late_arrival [get_pins $name/A_CLK]]}]
+    if {$best eq "" || abs($advance - $sram_advance) < abs([lindex $best 1] - $sram_advance)} {
+      set best [list $net $advance]
     }
   }
   set input [$buffer findITerm A]
   $input disconnect
   $input connect [lindex $best 0]
   lappend sram_buffers [$buffer getName]
-  puts $report [format "%s registers %.3f sram %.3f advance %.3f from %s" $name $registers \
-    [lindex $best 1] [expr {$registers - [lindex $best 1]}] [[lindex $best 0] getName]]
+}
+
+# The tree builder fills its nets up to the kit's fanout limit. Where the SRAM
+# buffers push a net over it, they move to a twin of the net's driver placed
+# beside it, which keeps their arrival close to the tree's.
+foreach net [lsort -unique [lmap name $sram_buffers {[[$block findInst $name] findITerm A] getNet}]] {
+  if {[net_loads $net] <= $clock_fanout_limit} { continue }
+  set driver [[driver_of $net] getInst]
+  set parent [[$driver findITerm A] getNet]
+  set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_sram]
+  set twin_net [odb::dbNet_create $block [$net getName]_sram]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $parent
+  [$twin findITerm X] connect $twin_net
+  $twin setLocation {*}[$driver getLocation]
+  $twin setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] in $sram_buffers} {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+  }
+  lappend sram_buffers [$twin getName]
+}
+
+# advances with every SRAM buffer in place
+estimate_parasitics -placement
+set report [open $out/sram_clock.rpt w]
+foreach {name register_pins} $sram_registers {
+  set registers [mean_arrival $register_pins]
+  set arrival [late_arrival [get_pins $name/A_CLK]]
+  set net [[[$block findInst ${name}_clock_buffer] findITerm A] getNet]
+  puts $report [format "%s registers %.3f sram %.3f advance %.3f from %s (%d loads)" $name \
+    $registers $arrival [expr {$registers - $arrival}] [$net getName] [net_loads $net]]
 }
 close $report
 set_dont_touch [get_cells $sram_buffers]

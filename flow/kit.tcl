@@ -59,6 +59,9 @@ set port_buffer sg13g2_buf_4
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set sram_clock_buffer sg13g2_buf_8
 
+# the cells' default fanout limit, which the tree builder does not see
+set clock_fanout_limit 8
+
 # antennas and fill
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -13,3 +13,6 @@ backend_top_second,xcorr_top,detailed route,0.708,0.000,0.094,15,0,711570
 backend_top_third,xcorr_top,detailed route,1.188,0.000,0.086,15,0,709019
 backend_top_groute,xcorr_top,global route,0.861,0.000,0.071,928,,
 backend_top,xcorr_top,detailed route,1.017,0.000,0.102,928,0,723786
+signoff_xcorr_part_2,xcorr_part,whole sign-off,1.018,0.000,0.092,,0,613311
+backend_fanout,xcorr_part,detailed route,0.982,0.000,0.085,5,0,613543
+backend_fanout,xcorr_top,detailed route,0.259,0.000,0.085,14,0,714993
