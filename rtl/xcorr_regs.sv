@@ -233,8 +233,10 @@ module xcorr_regs (
         integ_len <= integ_clamped;
       if (register_write && register_index == ADDR_THRESHOLD)
         threshold <= threshold_word[7:0];
-      if (register_write && is_doppler_step)
-        doppler_step[32*cmd_addr[1:0] +: 32] <= doppler_word;
+      for (int word = 0; word < 4; word++) begin
+        if (register_write && is_doppler_step && cmd_addr[1:0] == 2'(word))
+          doppler_step[32*word +: 32] <= doppler_word;
+      end
 
       if (register_write && (register_index == ADDR_CTRL || register_index == ADDR_TEMPLATE_LEN ||
                              register_index == ADDR_INTEG_LEN || is_doppler_step))
