@@ -390,6 +390,7 @@ module xcorr_tb;
   int stall_cycles;
   bit in_ready_seen;
   bit mark_alone;
+  bit flood;
 
   function automatic void watch_ingress();
     bit mark;
@@ -402,7 +403,7 @@ module xcorr_tb;
         stream_next++;
       end
       accept_sample(mark);
-    end else if (time_mark && !core_in_reset && !mbist_en && core_reset_acted) begin
+    end else if (time_mark && !core_in_reset && edge_count > core_reset_exit_edge && !mbist_en && core_reset_acted) begin
       pending_mark = 1;
     end
     in_ready_seen = in_ready;
@@ -414,6 +415,7 @@ module xcorr_tb;
     time_mark = mark_alone;
     in_i = 16'($urandom);
     in_q = 16'($urandom);
+    if (flood && !stream_on) in_valid = 1'b1;
     if (stream_on) begin
       if (stream_next < stream_length && stream_cycle >= (longint'(stream_next) * 235) / 64) begin
         word = stream_data[stream_next];
@@ -1291,9 +1293,28 @@ module xcorr_tb;
 
     // tests cut short around the end of the core reset and in mid-test
     for (int delay = 0; delay < 7; delay++) abort_mbist(delay);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      write_template(carrier, 0, 16'h5a5a);
+      write_template(carrier, 511, 16'h5a5a);
+    end
     abort_mbist(1500);
+    check_march_progress();
     expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after memory tests cut short");
     run_case("longint");
+  endtask
+
+  // 1,500 cycles in, the up (r0, w1) element has passed word 0 but not word 511
+  task automatic check_march_progress();
+    logic [31:0] value;
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      read_ok(template_address(carrier, 0), value);
+      if (value[15:0] !== 16'hffff)
+        fail($sformatf("template word 0 of carrier %0d is %04h after the cut test, expected ffff", carrier, value[15:0]));
+      read_ok(template_address(carrier, 511), value);
+      if (value[15:0] !== 16'h0000)
+        fail($sformatf("template word 511 of carrier %0d is %04h after the cut test, expected 0000", carrier,
+                       value[15:0]));
+    end
   endtask
 
   task automatic abort_mbist(input int delay);
@@ -1354,6 +1375,7 @@ module xcorr_tb;
     stream_length = 0;
     stream_next = 0;
     mark_alone = 0;
+    flood = 0;
     in_ready_seen = 0;
     rpt_valid_seen = 0;
     rpt_data_seen = 64'h0;

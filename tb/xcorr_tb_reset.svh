@@ -69,6 +69,60 @@
       fail($sformatf("%0s: read returned %08h, expected %08h", what, access_data, original));
   endtask
 
+  // a mark held through the core reset, up to the edge that ends it, must not mark the first sample after it
+  task automatic mark_across_reset();
+    logic [31:0] status;
+    mark_alone = 1;
+    fork
+      reset_pulse(1, 0);
+      begin
+        wait_cycles(2);
+        while (!(core_in_reset && core_sync[1])) @(clk_tick);
+        mark_alone = 0;
+      end
+    join
+    check_in_ready_returns("mark across the core reset");
+    write_ok(ADDR_CTRL, 32'h1);
+    flood = 1;
+    wait_cycles(40);
+    flood = 0;
+    wait_cycles(8);
+    read_ok(ADDR_STATUS, status);
+    if (status[0]) fail($sformatf("STATUS %08h: a mark held into the core reset realigned after it", status));
+  endtask
+
+  // samples offered in every cycle fill the ring, which must hold off ingress before it wraps
+  task automatic ring_guard();
+    int start_slot;
+    int held_slot;
+    longint limit_edge;
+    flood = 1;
+    mark_alone = 1;
+    wait_cycles(1);
+    mark_alone = 0;
+    wait_cycles(4);
+    if (realign_count == 0) begin
+      fail("ring guard: the mark did not realign");
+      flood = 0;
+      return;
+    end
+    start_slot = epoch_start_slot[epoch];
+    held_slot = -1;
+    limit_edge = edge_count + 8 * 560;
+    while (held_slot < 0 && edge_count < limit_edge) begin
+      @(clk_tick);
+      if (!in_ready && !core_in_reset) held_slot = slot_count;
+    end
+    flood = 0;
+    if (held_slot < 0)
+      fail($sformatf("ring guard: in_ready stayed high over %0d slots after the segment start", slot_count - start_slot));
+    else if (held_slot - start_slot < 496 || held_slot - start_slot > 512)
+      fail($sformatf("ring guard: in_ready fell %0d slots after the segment start, expected 496 to 512",
+                     held_slot - start_slot));
+    note($sformatf("ring guard: in_ready fell %0d slots after the segment start", held_slot - start_slot));
+    write_ok(ADDR_CTRL, 32'h0);
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
     logic [31:0] template_word;
@@ -113,6 +167,9 @@
     expect_read(ADDR_CTRL, 32'h0, 32'h3, "CTRL after the core reset in mid-traffic");
     expect_read(ADDR_INTEG_COUNT, 32'h0, 32'hffff, "INTEG_COUNT after the core reset in mid-traffic");
     expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after the core reset in mid-traffic");
+
+    mark_across_reset();
+    ring_guard();
 
     // in a template read through the partition
     read_ok(template_address(2, 1), template_word);
