@@ -16,3 +16,4 @@ backend_top,xcorr_top,detailed route,1.017,0.000,0.102,928,0,723786
 signoff_xcorr_part_2,xcorr_part,whole sign-off,1.018,0.000,0.092,,0,613311
 backend_fanout,xcorr_part,detailed route,0.982,0.000,0.085,5,0,613543
 backend_fanout,xcorr_top,detailed route,0.259,0.000,0.085,14,0,714993
+signoff_xcorr_part_3,xcorr_part,whole sign-off,0.970,0.000,0.090,,0,613543
