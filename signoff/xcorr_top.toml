@@ -41,9 +41,9 @@ lib = { slow_1p08V_125C = "build/xcorr_part/xcorr_part_slow_1p08V_125C.lib", typ
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout flow, which puts the top's own segment and a lockup latch ahead of each partition's chain; the RTL ties scan_out low"
+reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "synchroniser"
