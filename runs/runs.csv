@@ -17,3 +17,4 @@ signoff_xcorr_part_2,xcorr_part,whole sign-off,1.018,0.000,0.092,,0,613311
 backend_fanout,xcorr_part,detailed route,0.982,0.000,0.085,5,0,613543
 backend_fanout,xcorr_top,detailed route,0.259,0.000,0.085,14,0,714993
 signoff_xcorr_part_3,xcorr_part,whole sign-off,0.970,0.000,0.090,,0,613543
+signoff_xcorr_top_2,xcorr_top,sign-off without DRC,0.272,0.000,0.079,,,714990
