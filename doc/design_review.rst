@@ -7,7 +7,7 @@ by reviewers who had no part in it. Each finding gives a concrete failing case.
 A second review of the plan added the cases S1 to S6. The table keeps each
 finding that held, the change that answers it, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``) or project
-scripts; rows whose covering check does not exist yet say so and stand in the
+scripts; a row whose covering check is incomplete says so and stands in the
 pending list.
 
 .. list-table::
@@ -72,14 +72,16 @@ pending list.
        inputs a partition with a balanced tree.
      - medium
      - The tree clocks every macro about 0.75 ns ahead of its flops.
-     - not yet covered: clock tree synthesis and hold sign-off are later work
-       (pending)
+     - the clock-tree stage's SRAM advance report (0.75 to 0.87 ns at the slow
+       corner) and the partition's whole sign-off, hold +0.090 ns
    * - R8
      - Straps sized for the workload's current run near 180% of the DC limit
        during the memory test.
      - medium
      - Peak current is the larger of the workload and the memory test.
-     - not yet covered: the electromigration script is later work (pending)
+     - ``make em``, which scales the current by the larger of the workload and
+       the memory test; its figures are estimates until it reads the
+       workload's activity (pending)
    * - R9
      - The magnitude SRAMs' Metal4 supply pins were left unconnected at the
        top.
