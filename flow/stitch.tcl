@@ -56,6 +56,7 @@ proc clock_domain {iterm} {
 
 # lockup latch after a chain's launching register, open while its clock is low
 set lockups 0
+set open_nets {}
 proc add_lockup {from_net to_iterm clock_net x y} {
   global block lockup_master tie_master lockups
   set name scan_lockup_$lockups
@@ -182,7 +183,11 @@ foreach chain [lsort -integer [dict keys $chains]] {
     lassign [center $inst] x
     set y [expr {[[$inst getBBox] yMin] - round(20 * $dbu)}]
     set clock_net [expr {$previous eq "NULL" ? [[$block findBTerm clk] getNet] : [[$previous findITerm CLK] getNet]}]
-    if {[$scan_in_pin getNet] ne "NULL"} { $scan_in_pin disconnect }
+    set old_net [$scan_in_pin getNet]
+    if {$old_net ne "NULL"} {
+      $scan_in_pin disconnect
+      lappend open_nets $old_net
+    }
     add_lockup $net $scan_in_pin $clock_net $x $y
     puts $listing "$chain lockup"
     set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
@@ -211,5 +216,16 @@ puts $report "registers $total kept_out $kept_out lockups $lockups"
 close $report
 close $listing
 
+# tie cells left without a load once the partitions' scan inputs are taken
+foreach net [lsort -unique $open_nets] {
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [$net getBTerms] eq ""} {
+    odb::dbInst_destroy [[lindex $pins 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+# the scan-inserted netlist, reference of the layout's equivalence check
+write_verilog $out/4_2_stitch.v
 write_db $out/4_2_stitch.odb
 exit

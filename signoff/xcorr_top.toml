@@ -2,8 +2,10 @@ include = "signoff/xcorr_top.limits.toml"
 design = "designs/xcorr_top.json"
 patience = 4
 
+# the reference netlist is the one after scan stitching, since stitching
+# rewires the partitions' scan inputs that synthesis had tied off
 [files]
-synth = "build/xcorr_top/synth.v"
+synth = "build/xcorr_top/4_2_stitch.v"
 def = "build/xcorr_top/final.def"
 gds = "build/xcorr_top/final.gds"
 
@@ -42,8 +44,8 @@ lib = { slow_1p08V_125C = "build/xcorr_part/xcorr_part_slow_1p08V_125C.lib", typ
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
+stage = "synthesis"
+reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low and leaves the partitions' scan inputs undefined"
 
 [[crossing]]
 scheme = "synchroniser"
