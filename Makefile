@@ -28,8 +28,9 @@ all: final-part final-top
 # every level from the netlists to GDS, then the whole sign-off of each level
 # and the project's own checks
 .PHONY: signoff
+# RECORD=1 writes each level's figures to runs/signoff.csv
 signoff: final-part final-top
-	bash scripts/signoff_all.sh
+	SIGNOFF_RECORD=$(RECORD) bash scripts/signoff_all.sh
 
 test:
 	bash scripts/ci_checks.sh

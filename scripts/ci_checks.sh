@@ -38,8 +38,8 @@ signoff_verdict() {
 
 step model_tests python3 -m pytest -q model
 step lock signoff lock
-step part_function signoff_verdict signoff/xcorr_part.toml --only lock,design,bench,mutants
-step top_function signoff_verdict signoff/xcorr_top.toml --only lock,design,bench,mutants
+step part_function signoff_verdict signoff/xcorr_part.toml --only lock,design,bench,coverage,mutants
+step top_function signoff_verdict signoff/xcorr_top.toml --only lock,design,bench,coverage,mutants
 step part_place make place-part
 step part_floorplan_check make check-floorplan
 step part_floorplan_check_fault make check-floorplan-fault

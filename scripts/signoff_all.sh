@@ -5,13 +5,15 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-8}
+record=()
+[ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
 status=0
 summary=()
 
 for level in xcorr_part xcorr_top; do
   log=build/signoff/$level.log
   mkdir -p build/signoff
-  signoff run signoff/$level.toml -j "$cores" --out build/signoff/$level 2>&1 | tee "$log"
+  signoff run signoff/$level.toml -j "$cores" "${record[@]}" --out build/signoff/$level 2>&1 | tee "$log"
   verdict=$(tail -n 1 "$log")
   summary+=("$level: $verdict")
   [[ "$verdict" == "SIGNOFF PASS"* ]] || status=1
