@@ -7,6 +7,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent / "signoff_extra"))
+from scan_chains import kept_off_reason  # noqa: E402
+
 ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
 SETTINGS = [
     "cell_lef", "macro_lefs", "scan_twin", "macro_halo", "macro_plan", "pin_sides",
@@ -14,8 +17,13 @@ SETTINGS = [
 ]
 OPTIONAL = [
     "utilization", "utilization_tolerance", "aspect", "taps_per_rail", "macro_edge",
-    "channel_max", "middle_pin", "scan_keep_out", "scan_partitions",
+    "channel_max", "middle_pin", "scan_partitions", "part_lef", "die_margin", "fill_cells",
 ]
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+DECAP = "sg13g2_decap_*"
+BUFFERS = ("sg13g2_buf_*", "sg13g2_dlygate*", "sg13g2_dlyb*")
+INVERTERS = ("sg13g2_inv_*",)
+LOCKUPS = ("sg13g2_dll*",)
 
 
 class Unreadable(Exception):
@@ -52,9 +60,11 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def statements(text, section):
+def statements(text, section, required=True):
     match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
     if not match:
+        if required:
+            raise Unreadable(f"the layout has no {section} section")
         return []
     return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
 
@@ -110,8 +120,10 @@ def read_def(path):
 
     design["supply_layers"] = set()
     design["supply_wires"] = []
+    design["supply_wire_nets"] = []
     wire = re.compile(r"(?:ROUTED|FIXED|NEW|COVER) (\S+) (\d+)(?: \+ \S+ \S+)* \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
     for statement in statements(text, "SPECIALNETS"):
+        net = statement.split()[1]
         # a segment of width 0 is a via
         for layer, width, x1, y1, x2, y2 in wire.findall(statement):
             if int(width) == 0:
@@ -126,12 +138,15 @@ def read_def(path):
             else:
                 box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
             design["supply_wires"].append((layer, tuple(value / scale for value in box)))
+            design["supply_wire_nets"].append((net, layer, tuple(value / scale for value in box)))
 
     design["nets"] = {}
+    design["net_layers"] = set()
     for statement in statements(text, "NETS"):
         name = statement.split()[1]
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", statement)
-        design.setdefault("net_layers", set()).update(re.findall(r"(?:ROUTED|FIXED|NEW|COVER) (\S+) ", statement))
+        connections, _, options = statement[statement.index(name) + len(name):].partition("+")
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", connections)
+        design["net_layers"].update(re.findall(r"(?:ROUTED|FIXED|NEW|COVER) (\S+) ", options))
     return design
 
 
@@ -151,6 +166,76 @@ def layer_index(name, order):
     return order.index(name) if name in order else len(order)
 
 
+def unescaped(name):
+    return name.replace("\\", "")
+
+
+def matches(master, patterns):
+    return any(fnmatch.fnmatch(master, pattern) for pattern in patterns)
+
+
+def trace_chains(design, scanned, masters, chain_count, partitions):
+    """Chains from scan_in[k] to scan_out[k], through buffers, inverters, lockups and the partitions."""
+    pin_net = {}
+    loads = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+            loads.setdefault(net, []).append((instance, pin))
+
+    def next_stages(net):
+        found = []
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
+                master = masters.get(instance, "")
+                if instance == "PIN" and re.fullmatch(r"scan_out\[\d+\]", pin):
+                    found.append(("end", pin, None))
+                elif pin == "SCD" and instance in scanned:
+                    found.append(("flop", instance, pin_net.get((instance, "Q"))))
+                elif instance in partitions and re.fullmatch(r"scan_in\[\d+\]", pin):
+                    found.append(("partition", instance, pin_net.get((instance, pin.replace("scan_in", "scan_out")))))
+                elif pin == "A" and matches(master, BUFFERS):
+                    frontier.append(pin_net.get((instance, "X")))
+                elif pin == "A" and matches(master, INVERTERS):
+                    frontier.append(pin_net.get((instance, "Y")))
+                elif pin == "D" and matches(master, LOCKUPS):
+                    frontier.append(pin_net.get((instance, "Q")))
+        return found
+
+    chains = []
+    for chain in range(chain_count):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        flops, order, end, problem = [], [], None, None
+        seen = set()
+        while end is None and problem is None:
+            found = next_stages(net)
+            if len(found) != 1:
+                problem = f"it reaches {len(found)} next stages"
+                break
+            kind, name, net = found[0]
+            if kind == "end":
+                end = name
+            elif kind == "partition":
+                if name in order:
+                    problem = f"it enters {name} twice"
+                order.append(name)
+            elif name in seen:
+                problem = f"it loops at {name}"
+            else:
+                flops.append(name)
+                seen.add(name)
+        if end is not None and end != f"scan_out[{chain}]":
+            problem = f"it ends at {end}"
+        chains.append({"flops": flops, "partitions": order, "problem": problem})
+    return chains
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -158,6 +243,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--kit", required=True)
     parser.add_argument("--limits", help="default: signoff/LEVEL.limits.toml")
+    parser.add_argument("--part-def", help="the partition's layout, whose die gives its outline")
     args = parser.parse_args()
 
     misses = []
@@ -169,11 +255,26 @@ def main():
 
     settings = read_settings(args.kit, args.settings)
     limits = tomllib.loads(Path(args.limits or f"signoff/{args.level}.limits.toml").read_text())
-    sizes = read_lef_sizes([settings["cell_lef"], *settings["macro_lefs"].split()])
+    lefs = [settings["cell_lef"], *settings["macro_lefs"].split()]
+    part_lef = settings.get("part_lef")
+    if args.part_def and part_lef:
+        lefs.remove(part_lef)
+    sizes = read_lef_sizes(lefs)
+    if args.part_def:
+        die = read_def(args.part_def)["die"]
+        outline = (die[2] - die[0], die[3] - die[1])
+        if part_lef and Path(part_lef).is_file():
+            abstract = read_lef_sizes([part_lef]).get("xcorr_part")
+            judge("partition outline", abstract == outline,
+                  f"{outline[0]:.2f} x {outline[1]:.2f} um in {args.part_def}, {part_lef} gives {abstract}")
+        else:
+            print(f"partition outline: {outline[0]:.2f} x {outline[1]:.2f} um from {args.part_def}")
+        sizes["xcorr_part"] = outline
     design = read_def(args.def_file)
     twins = settings["scan_twin"].split()
     plain_flops = set(twins[0::2])
     scan_flops = set(twins[1::2])
+    fill = settings.get("fill_cells", "sg13g2_fill_*").split() + [DECAP]
 
     components = [component for component in design["components"] if component["location"]]
     unplaced = len(design["components"]) - len(components)
@@ -182,6 +283,7 @@ def main():
         raise Unreadable(f"no LEF size for {', '.join(unknown[:5])}")
     macros = [component for component in components if sizes[component["master"]][1] > 20.0]
     cells = [component for component in components if component not in macros]
+    logic = [cell for cell in cells if not matches(cell["master"], fill)]
 
     # core from the rows and macros
     boxes = [(x, y, x + width, y + 3.78) for _, x, y, width in design["rows"]]
@@ -195,15 +297,20 @@ def main():
     print(f"core_um {core_width:.2f} x {core_height:.2f}")
     judge("placed", unplaced == 0, f"{unplaced} components without a place")
 
-    # utilization of the synthesized cells and macros, and with placement's own cells
+    # Utilization counts standard cells without fill and decap, and macros.
+    # The target holds for the netlist as synthesized, so the cells that
+    # placement, the clock tree and repair add are reported apart.
     def area(group):
         return sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in group)
 
     core_area = core_width * core_height
-    netlist_share = (area(cells) - area([cell for cell in cells if cell["inserted"]]) + area(macros)) / core_area
-    placed_share = (area(cells) + area(macros)) / core_area
+    added = [cell for cell in logic if cell["inserted"]]
+    netlist_share = (area(logic) - area(added) + area(macros)) / core_area
+    layout_share = (area(logic) + area(macros)) / core_area
+    print(f"fill_and_decap_um2 {area(cells) - area(logic):.0f}")
+    print(f"added_cells {len(added)} added_cell_um2 {area(added):.0f}")
     print(f"utilization_synthesized {netlist_share:.4f}")
-    print(f"utilization_placed {placed_share:.4f}")
+    print(f"utilization_layout {layout_share:.4f}")
     if "utilization" in settings:
         target = float(settings["utilization"])
         tolerance = float(settings["utilization_tolerance"])
@@ -237,12 +344,19 @@ def main():
         loose = [row for row, x in rows.items() if abs(x - core[0]) > 0.01]
         judge("macros flush west", not loose, f"{len(rows) - len(loose)} of {len(rows)} macro rows start at the core's west edge")
 
+    # channels between the partitions' outlines; the halos narrow the room
+    # left for top cells, not the channel
     if "channel_max" in settings:
         limit = float(settings["channel_max"])
         blocks = sorted((macro for macro in macros if macro["master"] == "xcorr_part"), key=lambda block: block["location"][0])
-        gaps = [component_box(second, sizes)[0] - component_box(first, sizes)[2] for first, second in zip(blocks, blocks[1:])]
+        gaps, free = [], []
+        for first, second in zip(blocks, blocks[1:]):
+            gap = component_box(second, sizes)[0] - component_box(first, sizes)[2]
+            gaps.append(gap)
+            free.append(gap - (first["halo"] or (0, 0, 0, 0))[2] - (second["halo"] or (0, 0, 0, 0))[0])
         judge("channels", bool(gaps) and all(0 < gap <= limit for gap in gaps),
-              f"{' '.join(f'{gap:.2f}' for gap in gaps)} um between partitions, at most {limit}")
+              f"{' '.join(f'{gap:.2f}' for gap in gaps)} um between partitions, at most {limit}, "
+              f"{' '.join(f'{width:.2f}' for width in free)} um between their halos")
 
     # keep-outs
     halo = float(settings["macro_halo"])
@@ -277,32 +391,42 @@ def main():
               f"{settings['middle_pin']} {'absent' if offset is None else f'{offset:.2f} um'} from the middle of the south edge")
     judge("pin sides", not wrong, f"{len(design['pins']) - len(wrong)} of {len(design['pins'])} on their sides {wrong[:3]}")
 
-    # layers of the settings against the limits, and of the layout against the settings
-    order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    # Signal layers: the requirement allows Metal1 up to the limit's top
+    # layer, and the router's own range may start higher.
     low, high = settings["signal_layers"].split("-")
     routing = limits.get("routing", {})
-    judge("signal layer setting", layer_index(high, order) <= layer_index(routing.get("top_layer", ""), order),
-          f"{low} to {high}, limit {routing.get('top_layer')}")
+    top_layer = routing.get("top_layer", "")
+    judge("signal layer setting", layer_index(high, LAYERS) <= layer_index(top_layer, LAYERS),
+          f"{low} to {high}, limit {top_layer}")
     grid_layers = settings["grid_layers"].split()
-    judge("grid layer setting", all(layer_index(layer, order) <= layer_index(routing.get("top_supply_layer", ""), order) for layer in grid_layers),
+    judge("grid layer setting", all(layer_index(layer, LAYERS) <= layer_index(routing.get("top_supply_layer", ""), LAYERS) for layer in grid_layers),
           f"{' '.join(grid_layers)}, limit {routing.get('top_supply_layer')}")
-    allowed = set(order[layer_index(low, order):layer_index(high, order) + 1])
+    allowed = set(LAYERS[:layer_index(top_layer, LAYERS) + 1])
     pin_layers = {pin["layer"] for pin in design["pins"] if pin["layer"]}
-    judge("pin layers", pin_layers <= allowed, f"{' '.join(sorted(pin_layers))}")
-    net_layers = design.get("net_layers", set())
-    judge("signal wire layers", net_layers <= allowed, f"{' '.join(sorted(net_layers)) or 'none routed'}")
-    supply_wires = {layer for layer in design["supply_layers"] if layer in order}
+    judge("pin layers", bool(pin_layers) and pin_layers <= allowed, f"{' '.join(sorted(pin_layers))}, Metal1 to {top_layer} allowed")
+    net_layers = design["net_layers"]
+    judge("signal wire layers", net_layers <= allowed,
+          f"{' '.join(sorted(net_layers)) or 'none routed'}, Metal1 to {top_layer} allowed")
+    supply_wires = {layer for layer in design["supply_layers"] if layer in LAYERS}
     judge("grid wire layers", supply_wires <= set(grid_layers), f"{' '.join(sorted(supply_wires))}, planned {' '.join(grid_layers)}")
 
-    # supply taps, half on the north edge and half on the south
+    # supply taps, half in the margin of the north edge and half in that of
+    # the south, each on a TopMetal2 wire of its own net
     if "taps_per_rail" in settings:
         wanted = int(settings["taps_per_rail"])
-        middle = (die[1] + die[3]) / 2
+        margin = float(settings.get("die_margin", 0.0))
         for net in sorted({pin[0] for pin in design["supply_pins"]} | {"VDD", "VSS"}):
             taps = [box for name, layer, box in design["supply_pins"] if name == net and layer == "TopMetal2"]
-            north = sum(1 for box in taps if box[1] > middle)
-            judge("supply taps", len(taps) == wanted and north == wanted // 2,
-                  f"{net} has {north} north and {len(taps) - north} south on TopMetal2, planned {wanted // 2} each")
+            others = [box for name, layer, box in design["supply_pins"] if name == net and layer != "TopMetal2"]
+            north = [box for box in taps if box[1] >= die[3] - margin]
+            south = [box for box in taps if box[3] <= die[1] + margin]
+            wires = [box for name, layer, box in design["supply_wire_nets"] if name == net and layer == "TopMetal2"]
+            loose = [box for box in taps if not any(overlaps(box, wire) for wire in wires)]
+            judge("supply taps", len(taps) == wanted and len(north) == wanted // 2 and len(south) == wanted // 2
+                  and not loose and not others,
+                  f"{net} has {len(north)} north and {len(south)} south within {margin} um of the edge, "
+                  f"{len(taps) - len(north) - len(south)} elsewhere, {len(loose)} on no TopMetal2 wire of {net}, "
+                  f"{len(others)} on other layers; planned {wanted // 2} each")
 
     # TopMetal2 over 5 um wide keeps 5 um to a neighbour that runs beside it for over 50 um
     wide = [box for layer, box in design["supply_wires"] if layer == "TopMetal2"]
@@ -329,6 +453,8 @@ def main():
     print(f"scan_flops {len(scanned)}")
     judge("scan flops", not plain and scanned, f"{len(plain)} flops without scan {plain[:3]}")
     masters = {cell["name"]: cell["master"] for cell in cells}
+    for macro in macros:
+        masters[macro["name"]] = macro["master"]
     outputs = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
@@ -354,60 +480,31 @@ def main():
     loose = sorted(scanned - enabled)
     judge("scan enables", not loose, f"{len(scanned) - len(loose)} of {len(scanned)} on {settings['scan_enable']} {loose[:3]}")
 
-    # chains from scan_in[k] to scan_out[k], through buffers, lockups and partitions
-    pin_net = {}
-    loads = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            pin_net[(instance, pin)] = net
-            loads.setdefault(net, []).append((instance, pin))
-    passes = {"A": "X", "D": "Q"}
+    # chains, each through the partitions in their planned order
     chain_count = int(settings["scan_chains"])
     partitions = settings.get("scan_partitions", "").split()
-    seen = set()
-
-    # the next element of chain k behind a net, through buffers and lockups
-    def next_element(net, chain):
-        frontier = [net]
-        for _ in range(8):
-            later = []
-            for current in frontier:
-                for instance, pin in loads.get(current, []):
-                    if instance == "PIN" and pin == f"scan_out[{chain}]":
-                        return "end", None
-                    if pin == "SCD" and instance in scanned and instance not in seen:
-                        return instance, pin_net.get((instance, "Q"))
-                    if instance in partitions and pin == f"scan_in[{chain}]":
-                        return instance, pin_net.get((instance, f"scan_out[{chain}]"))
-                    master = masters.get(instance, "")
-                    if pin in passes and master.startswith(("sg13g2_buf", "sg13g2_dll")):
-                        output = pin_net.get((instance, passes[pin]))
-                        if output:
-                            later.append(output)
-            frontier = later
-        return None, None
-
-    lengths = []
-    broken = []
-    for chain in range(chain_count):
-        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
-        length = 0
-        while net:
-            element, net = next_element(net, chain)
-            if element in scanned:
-                seen.add(element)
-                length += 1
-            if element in (None, "end"):
-                break
-        lengths.append(length)
-        if element != "end":
-            broken.append(chain)
-    keep_out = settings.get("scan_keep_out", "").split()
-    unchained = sorted(name for name in scanned - seen
-                       if not any(fnmatch.fnmatch(name.replace("\\", ""), pattern) for pattern in keep_out))
+    chains = trace_chains(design, scanned, masters, chain_count, partitions)
+    broken = [index for index, chain in enumerate(chains) if chain["problem"]]
+    for index in broken:
+        print(f"chain {index}: {len(chains[index]['flops'])} flops, then {chains[index]['problem']}")
     judge("chains", not broken, f"{chain_count - len(broken)} of {chain_count} run from scan_in to scan_out {broken}")
-    judge("chain balance", max(lengths) - min(lengths) <= 1, f"{min(lengths)} to {max(lengths)} flops a chain")
-    judge("chained flops", not unchained, f"{len(seen)} in chains, {len(unchained)} left out {unchained[:3]}")
+    lengths = [len(chain["flops"]) for chain in chains]
+    judge("chain balance", max(lengths) - min(lengths) <= 1, f"{min(lengths)} to {max(lengths)} flops a chain at this level")
+    detours = [index for index, chain in enumerate(chains) if chain["partitions"] != partitions]
+    judge("chain order", not detours, f"{chain_count - len(detours)} of {chain_count} through {' '.join(partitions) or 'no partition'} in order")
+
+    # every scan flop on one chain, but those kept off by name
+    seen = [flop for chain in chains for flop in chain["flops"]]
+    twice = len(seen) - len(set(seen))
+    off = sorted(scanned - set(seen))
+    kept = [flop for flop in off if kept_off_reason(unescaped(flop))[0]]
+    for flop in kept:
+        print(f"kept off the chains: {unescaped(flop)} ({kept_off_reason(unescaped(flop))[1]})")
+    unchained = [unescaped(flop) for flop in off if flop not in kept]
+    chained = [flop for flop in set(seen) if kept_off_reason(unescaped(flop))[0]]
+    judge("chained flops", not unchained and not twice and not chained,
+          f"{len(set(seen))} on the chains, {len(kept)} kept off by name, {len(unchained)} left off without a reason "
+          f"{unchained[:5]}, {twice} on two chains, {len(chained)} of the named ones on a chain")
 
     print(f"{len(misses)} misses")
     return 1 if misses else 0

@@ -48,9 +48,15 @@ scan-shift:
 
 # The unbroken chains must pass first. A copy of the partition netlist then
 # has one scan input of chain 3 tied low, which the tracer must refuse and
-# the shift must show with the unbroken lengths.
+# the shift must show with the unbroken lengths. A copy of the top netlist
+# with one flop taken off chain 5 must fail as a flop left off by no rule.
 scan-shift-fault: scan-shift
 	rm -rf $(CHECKS)/scan-fault && mkdir -p $(CHECKS)/scan-fault
+	$(PYTHON) $(EXTRA)/scan_chains.py bypass $$(sed -n 1p $(CHECKS)/scan/netlists.f) $(CHECKS)/scan-fault/top.v --chain 5 --position 100
+	! $(PYTHON) $(EXTRA)/scan_chains.py trace --top $(CHECKS)/scan-fault/top.v --part $$(sed -n 2p $(CHECKS)/scan/netlists.f) \
+	  --json $(CHECKS)/scan-fault/bypass.json --plusargs $(CHECKS)/scan-fault/bypass.args > $(CHECKS)/scan-fault/bypass.log
+	grep '^MISS' $(CHECKS)/scan-fault/bypass.log
+	grep -q '^MISS 1 scan flops on no chain and not kept off by name: ' $(CHECKS)/scan-fault/bypass.log
 	$(PYTHON) $(EXTRA)/scan_chains.py cut $$(sed -n 2p $(CHECKS)/scan/netlists.f) $(CHECKS)/scan-fault/part.v --chain 3 --position 10
 	! $(PYTHON) $(EXTRA)/scan_chains.py trace --top $$(sed -n 1p $(CHECKS)/scan/netlists.f) --part $(CHECKS)/scan-fault/part.v \
 	  --json $(CHECKS)/scan-fault/chains.json --plusargs $(CHECKS)/scan-fault/chains.args 2> $(CHECKS)/scan-fault/trace.log
@@ -77,9 +83,11 @@ flat-timing-fault:
 	flop=$$(sed -n 's|.* ahead of \\\(.*\)/D$$|\1|p' $(CHECKS)/flat-fault/slow.txt); \
 	  grep -qF "func slow: worst setup endpoint u_part0/$$flop/D slack -" $(CHECKS)/flat-fault/check.log
 
-# floorplan, taps, layers, TopMetal2 spacing, trunks and the restart latency
+# floorplan, taps, layers, chains, TopMetal2 spacing, trunks and the restart latency
 targets: restart-latency
-	$(PYTHON) $(EXTRA)/targets.py --inputs $(CHECK_INPUTS) --tech-lef $(TECH_LEF)
+	mkdir -p $(CHECKS)/targets
+	status=0; $(PYTHON) $(EXTRA)/targets.py --inputs $(CHECK_INPUTS) --tech-lef $(TECH_LEF) \
+	  > $(CHECKS)/targets/check.log 2>&1 || status=$$?; cat $(CHECKS)/targets/check.log; exit $$status
 
 # the latency at each partition's restart pin, on the RTL, where the
 # assertion in xcorr_top runs too, and on the netlists
@@ -105,13 +113,24 @@ restart-latency-fault:
 	line=$$(grep -n 'restart_latency: assert property' $(CHECKS)/latency-fault/rtl/xcorr_top.sv | cut -d: -f1); \
 	  grep -q "xcorr_top.sv:$$line: .*assertion failed" $(CHECKS)/latency-fault/run.log
 
-# a TopMetal2 strap laid 3 um beside a wide one must fail the spacing measure
+# A copy of the top layout has a TopMetal2 strap laid 3 um beside a wide one,
+# the trunk net to u_part1 without its rule and one VDD tap on TopMetal1. Each
+# must fail its own measure.
 targets-fault: restart-latency-fault
 	rm -rf $(CHECKS)/targets-fault && mkdir -p $(CHECKS)/targets-fault
-	$(PYTHON) $(EXTRA)/close_strap.py --inputs $(CHECK_INPUTS) $(CHECKS)/targets-fault/top.def
+	$(PYTHON) $(EXTRA)/close_strap.py --inputs $(CHECK_INPUTS) $(CHECKS)/targets-fault/strap.def
+	net=$$(grep -m1 -E '^    - \S+ .*\( u_part1 clk \).*NONDEFAULTRULE' $(CHECKS)/targets-fault/strap.def | awk '{print $$2}'); \
+	  test -n "$$net" && echo "$$net" > $(CHECKS)/targets-fault/trunk_net && \
+	  awk -v net="$$net" '$$1 == "-" && $$2 == net { sub(/ \+ NONDEFAULTRULE [^ ]+/, "") } \
+	    /^    - VDD \+ NET VDD/ { tap = 1 } tap && /LAYER TopMetal2/ { sub(/TopMetal2/, "TopMetal1"); tap = 0 } { print }' \
+	    $(CHECKS)/targets-fault/strap.def > $(CHECKS)/targets-fault/top.def
+	rm $(CHECKS)/targets-fault/strap.def
 	! $(PYTHON) $(EXTRA)/targets.py --inputs $(CHECK_INPUTS) --tech-lef $(TECH_LEF) \
-	  --top-def $(CHECKS)/targets-fault/top.def > $(CHECKS)/targets-fault/check.log
+	  --top-def $(CHECKS)/targets-fault/top.def > $(CHECKS)/targets-fault/check.log 2>&1
+	grep -E '^ *MISS' $(CHECKS)/targets-fault/check.log
 	grep -q '^MISS xcorr_top TopMetal2 spacing: [1-9]' $(CHECKS)/targets-fault/check.log
+	grep -qF "$$(cat $(CHECKS)/targets-fault/trunk_net) (no non-default rule)" $(CHECKS)/targets-fault/check.log
+	grep -qE '^  MISS supply taps: VDD has [23] north and [23] south .* 1 on other layers' $(CHECKS)/targets-fault/check.log
 
 # supply electromigration at both levels, at the larger of the workload and
 # the memory test

@@ -11,6 +11,18 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb)\w*")
 INVERTER = re.compile(r"sg13g2_inv_\w+")
 LOCKUP = re.compile(r"sg13g2_dll\w+")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp\w*")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+
+# The first two stages of each reset synchronizer have their scan input tied
+# to their data input, so that they go on synchronizing the reset with scan_en
+# high. No chain may start or end on a flop that samples an asynchronous input.
+KEPT_OFF = {
+    "u_control.u_core_reset.stage1": "core reset synchronizer, first stage",
+    "u_control.u_core_reset.stage2": "core reset synchronizer, second stage",
+    "u_control.u_axi_reset.stage1": "AXI reset synchronizer, first stage",
+    "u_control.u_axi_reset.stage2": "AXI reset synchronizer, second stage",
+}
 
 STATEMENT = re.compile(r"(\\\S+\s|[^;\\])*;", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()])*)\)")
@@ -131,6 +143,7 @@ class Module:
     def index(self):
         self.loads = {}
         self.pins = {}
+        self.drivers = {}
         for name, (master, pins) in self.instances.items():
             flat = {}
             for pin, bits in pins.items():
@@ -142,13 +155,74 @@ class Module:
             self.pins[name] = flat
             for pin, net in flat.items():
                 self.loads.setdefault(net, []).append((name, pin))
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = (name, pin)
         self.outputs = {}
         if self.directions.get("scan_out") == "output":
             for bit in self.bits("scan_out"):
                 self.outputs[self.find(bit)] = bit
+        self.ports = {}
+        for port, direction in self.directions.items():
+            for bit in self.bits(port):
+                self.ports[self.find(bit)] = (bit, direction)
+        self.roots = {}
 
     def scan_flops(self):
         return sorted(name for name, (master, _) in self.instances.items() if SCAN_FLOP.fullmatch(master))
+
+    def forwarded(self, gate):
+        """A clock gate whose output reaches an output port roots a clock of its own."""
+        frontier = [self.pins[gate].get("GCLK")]
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if self.ports.get(net, ("", ""))[1] == "output":
+                return True
+            for instance, pin in self.loads.get(net, []):
+                master = self.instances[instance][0]
+                if pin == "A" and (BUFFER.fullmatch(master) or INVERTER.fullmatch(master)):
+                    frontier += [self.pins[instance].get("X"), self.pins[instance].get("Y")]
+        return False
+
+    def clock_root(self, instance, pin):
+        """The port or forwarded clock gate at the root of the tree that clocks a pin."""
+        net = self.pins[instance].get(pin)
+        path = []
+        while net not in self.roots:
+            path.append(net)
+            if net is None:
+                root = "an unconnected clock pin"
+                break
+            if net in self.ports:
+                root = self.ports[net][0]
+                break
+            driver = self.drivers.get(net)
+            if driver is None:
+                root = f"the undriven net {net}"
+                break
+            source, _ = driver
+            master = self.instances[source][0]
+            if CLOCK_GATE.fullmatch(master):
+                if self.forwarded(source):
+                    root = source
+                    break
+                net = self.pins[source].get("CLK")
+            elif BUFFER.fullmatch(master) or INVERTER.fullmatch(master):
+                net = self.pins[source].get("A")
+            else:
+                root = f"{source} ({master})"
+                break
+            if net in path:
+                root = "a loop"
+                break
+        else:
+            root = self.roots[net]
+        for step in path:
+            self.roots[step] = root
+        return root
 
 
 def read_modules(path):
@@ -161,52 +235,69 @@ def read_modules(path):
     return modules
 
 
+def plain(name):
+    return name.lstrip("\\").strip()
+
+
+def kept_off_reason(name):
+    name = plain(name)
+    for register, reason in KEPT_OFF.items():
+        if name == register or name.startswith((register + "$", register + "[")):
+            return register, reason
+    return None, None
+
+
 def successor(module, net, parity):
-    """The next scan stage reached from a net through buffers, inverters and lockup latches."""
+    """The next scan stages reached from a net through buffers, inverters and lockup latches."""
     found = []
     seen = set()
-    frontier = [(module.find(net), parity)]
+    frontier = [(module.find(net), parity, ())]
     while frontier:
-        net, parity = frontier.pop()
+        net, parity, lockups = frontier.pop()
         if (net, parity) in seen:
             continue
         seen.add((net, parity))
         if net in module.outputs:
-            found.append(("port", module.outputs[net], parity))
+            found.append(("port", module.outputs[net], parity, lockups))
         for instance, pin in module.loads.get(net, []):
             master = module.instances[instance][0]
             outputs = module.pins[instance]
             if SCAN_FLOP.fullmatch(master) and pin == "SCD":
-                found.append(("flop", instance, parity))
+                found.append(("flop", instance, parity, lockups))
             elif master == "xcorr_part" and re.fullmatch(r"scan_in\[\d+\]", pin):
-                found.append(("partition", (instance, pin), parity))
+                found.append(("partition", (instance, pin), parity, lockups))
             elif BUFFER.fullmatch(master) and pin == "A" and "X" in outputs:
-                frontier.append((outputs["X"], parity))
+                frontier.append((outputs["X"], parity, lockups))
             elif INVERTER.fullmatch(master) and pin == "A" and "Y" in outputs:
-                frontier.append((outputs["Y"], parity ^ 1))
+                frontier.append((outputs["Y"], parity ^ 1, lockups))
             elif LOCKUP.fullmatch(master) and pin == "D" and "Q" in outputs:
-                frontier.append((outputs["Q"], parity))
+                frontier.append((outputs["Q"], parity, lockups + (instance,)))
     return found
 
 
 def trace_segment(module, start_net, where):
-    """Follow one chain from a net to the module's scan_out port or to a partition."""
+    """Follow one chain from a net to the module's scan_out port or to a partition.
+
+    Each flop comes with the lockup latches passed on the way to it, and so
+    does the end."""
     flops = []
+    names = set()
     parity = 0
     net = start_net
     while True:
         found = successor(module, net, parity)
         if len(found) != 1:
-            last = flops[-1] if flops else f"the net {start_net}"
-            what = "nothing" if not found else " and ".join(f"{kind} {name}" for kind, name, _ in found)
+            last = flops[-1][0] if flops else f"the net {start_net}"
+            what = "nothing" if not found else " and ".join(f"{kind} {name}" for kind, name, _, _ in found)
             raise Broken(f"{where}: after {len(flops)} flops the chain from {start_net} ends at {last}, "
                          f"which reaches {what} as its next scan stage")
-        kind, name, parity = found[0]
+        kind, name, parity, lockups = found[0]
         if kind != "flop":
-            return flops, parity, (kind, name)
-        if name in flops:
+            return flops, parity, (kind, name), lockups
+        if name in names:
             raise Broken(f"{where}: the chain from {start_net} loops at {name}")
-        flops.append(name)
+        flops.append((name, lockups))
+        names.add(name)
         pins = module.pins[name]
         choices = [(pins[pin], parity ^ (pin == "Q_N")) for pin in ("Q", "Q_N") if pin in pins]
         reaches = [(out, flip) for out, flip in choices if successor(module, out, flip)]
@@ -218,53 +309,93 @@ def trace_segment(module, start_net, where):
         net, parity = reaches[0]
 
 
+def lockup_faults(module, stages, where):
+    """A lockup latch wherever the chain passes between clock trees, open on the launching clock.
+
+    Each stage is (label, tree, root, lockups ahead of it); the root is the
+    clock that launches from that stage."""
+    faults = []
+    for (label, tree, root, _), (next_label, next_tree, _, lockups) in zip(stages, stages[1:]):
+        if tree is None or next_tree is None:
+            continue
+        if tree != next_tree and not lockups:
+            faults.append(f"{where}: no lockup latch between {label} on {tree} and {next_label} on {next_tree}")
+        for latch in lockups:
+            gate = module.clock_root(latch, "GATE_N")
+            if gate != root:
+                faults.append(f"{where}: lockup {latch} ahead of {next_label} opens on {gate}, not on {root}")
+    return faults
+
+
+def flop_stages(module, flops):
+    stages = []
+    for flop, lockups in flops:
+        root = module.clock_root(flop, "CLK")
+        stages.append((plain(flop), root, root, lockups))
+    return stages
+
+
 def trace(top, part):
-    result = {"chains": [], "flops": {}}
+    result = {"chains": [], "flops": {}, "faults": [], "lockups": 0}
     part_chains = {}
     for chain in range(CHAINS):
-        flops, parity, end = trace_segment(part, f"scan_in[{chain}]", f"xcorr_part chain {chain}")
+        where = f"xcorr_part chain {chain}"
+        flops, parity, end, lockups = trace_segment(part, f"scan_in[{chain}]", where)
         if end != ("port", f"scan_out[{chain}]"):
             raise Broken(f"xcorr_part chain {chain} ends at {end[0]} {end[1]}, not at scan_out[{chain}]")
-        part_chains[chain] = (flops, parity)
+        stages = [(f"scan_in[{chain}]", None, None, ())] + flop_stages(part, flops)
+        result["faults"] += lockup_faults(part, stages, where)
+        part_chains[chain] = ([flop for flop, _ in flops], parity)
 
     for chain in range(CHAINS):
         segments = []
         net = f"scan_in[{chain}]"
         parity = 0
         order = []
+        last = "no flop"
+        stages = [(net, None, None, ())]
         where = f"xcorr_top chain {chain}"
         while True:
-            flops, flip, end = trace_segment(top, net, where)
+            flops, flip, end, lockups = trace_segment(top, net, where)
             parity ^= flip
             if flops or not segments:
                 segments.append(("xcorr_top", len(flops)))
-            for flop in flops:
+            for flop, _ in flops:
                 result["flops"].setdefault(flop, []).append(chain)
+            stages += flop_stages(top, flops)
+            if flops:
+                last = plain(flops[-1][0])
             kind, name = end[0], end[1]
             if kind == "port":
                 if name != f"scan_out[{chain}]":
                     raise Broken(f"xcorr_top chain {chain} ends at {name}")
+                stages.append((name, None, None, lockups))
                 break
             instance, pin = name
             inner = int(re.search(r"\[(\d+)\]", pin).group(1))
             if instance in order:
                 raise Broken(f"xcorr_top chain {chain} enters {instance} twice")
             order.append(instance)
+            stages.append((f"{instance} chain {inner}", instance, top.clock_root(instance, "clk"), lockups))
             inner_flops, inner_parity = part_chains[inner]
             parity ^= inner_parity
             segments.append((f"{instance}:{inner}", len(inner_flops)))
             for flop in inner_flops:
                 result["flops"].setdefault(f"{instance}.{flop}", []).append(chain)
+            last = f"{instance}.{plain(inner_flops[-1])}"
             net = top.pins[instance].get(f"scan_out[{inner}]")
             where = f"xcorr_top chain {chain}, leaving {instance}.scan_out[{inner}]"
             if net is None:
                 raise Broken(f"xcorr_top: {instance}.scan_out[{inner}] is not connected")
+        result["faults"] += lockup_faults(top, stages, f"xcorr_top chain {chain}")
+        result["lockups"] += sum(len(stage[3]) for stage in stages)
         result["chains"].append({
             "chain": chain,
             "length": sum(count for _, count in segments),
             "invert": parity,
             "segments": segments,
             "partitions": order,
+            "last": last,
         })
     return result
 
@@ -272,16 +403,44 @@ def trace(top, part):
 def cut(path, target, chain, position):
     modules = read_modules(path)
     module = next(iter(modules.values()))
-    flops, _, _ = trace_segment(module, f"scan_in[{chain}]", f"{module.name} chain {chain}")
-    flop = flops[min(position, len(flops) - 1)]
+    flops, _, _, _ = trace_segment(module, f"scan_in[{chain}]", f"{module.name} chain {chain}")
+    flop = flops[min(position, len(flops) - 1)][0]
     text = Path(path).read_text()
-    start = re.search(re.escape(flop) + r"\s*\(", text)
+    start = re.search(r"(?<=\s)" + re.escape(flop) + r"\s*\(", text)
     end = text.index(";", start.end())
     block, count = re.subn(r"\.SCD\s*\(((?:\\\S+\s|[^()])*)\)", ".SCD(1'b0)", text[start.start():end], count=1)
     if count != 1:
         raise Broken(f"no SCD connection on {flop}")
     Path(target).write_text(text[:start.start()] + block + text[end:])
     print(f"cut: {module.name} chain {chain}, scan input of {flop} (flop {position + 1} of {len(flops)}) tied low")
+
+
+def bypass(path, target, chain, position):
+    """Take one flop of the top's segment off its chain and close the chain around it."""
+    modules = read_modules(path)
+    module = modules.get("xcorr_top")
+    if module is None:
+        raise Broken(f"no xcorr_top in {path}")
+    flops, _, _, _ = trace_segment(module, f"scan_in[{chain}]", f"xcorr_top chain {chain}")
+    if position + 1 >= len(flops):
+        raise Broken(f"the top's segment of chain {chain} has only {len(flops)} flops")
+    flop, following = flops[position][0], flops[position + 1][0]
+    text = Path(path).read_text()
+    scan_in = re.compile(r"\.SCD\s*\(((?:\\\S+\s|[^()])*)\)")
+    blocks = {}
+    for name in (flop, following):
+        start = re.search(r"(?<=\s)" + re.escape(name) + r"\s*\(", text).start()
+        blocks[name] = (start, text.index(";", start))
+    first = text[slice(*blocks[flop])]
+    second = text[slice(*blocks[following])]
+    first_scan_in = scan_in.search(first).group(1)
+    edits = [(blocks[flop], scan_in.sub(lambda _: ".SCD(1'b0)", first, count=1)),
+             (blocks[following], scan_in.sub(lambda _: f".SCD({first_scan_in})", second, count=1))]
+    for (start, end), block in sorted(edits, reverse=True):
+        text = text[:start] + block + text[end:]
+    Path(target).write_text(text)
+    print(f"bypass: xcorr_top chain {chain}, {plain(flop)} (flop {position + 1} of {len(flops)}) taken off, "
+          f"its scan input tied low")
 
 
 def main():
@@ -297,10 +456,18 @@ def main():
     cut_parser.add_argument("target")
     cut_parser.add_argument("--chain", type=int, default=3)
     cut_parser.add_argument("--position", type=int, default=10)
+    bypass_parser = sub.add_parser("bypass")
+    bypass_parser.add_argument("netlist")
+    bypass_parser.add_argument("target")
+    bypass_parser.add_argument("--chain", type=int, default=5)
+    bypass_parser.add_argument("--position", type=int, default=100)
     args = parser.parse_args()
 
     if args.command == "cut":
         cut(args.netlist, args.target, args.chain, args.position)
+        return 0
+    if args.command == "bypass":
+        bypass(args.netlist, args.target, args.chain, args.position)
         return 0
 
     top = read_modules(args.top).get("xcorr_top")
@@ -309,31 +476,71 @@ def main():
         raise Broken(f"no xcorr_top in {args.top} or no xcorr_part in {args.part}")
     result = trace(top, part)
 
-    # every scan flop on exactly one chain
-    everything = set(top.scan_flops()) | {f"{instance}.{flop}" for instance in PARTITIONS for flop in part.scan_flops()}
-    traced = set(result["flops"])
-    twice = sorted(flop for flop, chains in result["flops"].items() if len(chains) > 1)
-    missing = sorted(everything - traced)
     misses = 0
+
+    def miss(text, names=()):
+        nonlocal misses
+        shown = " ".join(plain(name) for name in names[:10])
+        more = f" and {len(names) - 10} more" if len(names) > 10 else ""
+        print(f"MISS {text}{': ' + shown + more if names else ''}")
+        misses += 1
+
     for entry in result["chains"]:
         planned = list(PARTITIONS)
         in_order = entry["partitions"] == planned and entry["segments"][0][0] == "xcorr_top"
         path = " ".join(f"{name} {count}" for name, count in entry["segments"])
-        print(f"chain {entry['chain']}: {entry['length']} flops, {'inverting' if entry['invert'] else 'not inverting'}, {path}")
+        print(f"chain {entry['chain']}: {entry['length']} flops, {'inverting' if entry['invert'] else 'not inverting'}, "
+              f"{path}, last {entry['last']}")
         if not in_order:
-            print(f"MISS chain {entry['chain']} does not run through the top's segment and then {' '.join(planned)}")
-            misses += 1
-    print(f"scan flops: {len(everything)}, on the chains {len(traced)}, on no chain {len(missing)}, on two {len(twice)}")
-    if missing:
-        print(f"MISS {len(missing)} scan flops on no chain, for example {' '.join(missing[:3])}")
-        misses += 1
+            miss(f"chain {entry['chain']} does not run through the top's segment and then {' '.join(planned)}")
+        if kept_off_reason(entry["last"])[0]:
+            miss(f"chain {entry['chain']} ends on the synchronizer flop {entry['last']}")
+    for fault in result["faults"]:
+        print(f"MISS {fault}")
+    misses += bool(result["faults"])
+    trees = {}
+    for flop in result["flops"]:
+        if flop in top.instances:
+            root = top.clock_root(flop, "CLK")
+            trees[plain(root)] = trees.get(plain(root), 0) + 1
+    print(f"clock trees of the top's chain flops: {', '.join(f'{root} {count}' for root, count in sorted(trees.items()))}")
+    print(f"lockup latches on the chains: {result['lockups']}")
+
+    # every scan flop on exactly one chain, but those kept off by name
+    everything = set(top.scan_flops()) | {f"{instance}.{flop}" for instance in PARTITIONS for flop in part.scan_flops()}
+    traced = set(result["flops"])
+    twice = sorted(flop for flop, chains in result["flops"].items() if len(chains) > 1)
+    off = sorted(everything - traced)
+    kept = [flop for flop in off if flop in top.instances and kept_off_reason(flop)[0]]
+    loose = [flop for flop in off if flop not in kept]
+    for flop in kept:
+        _, reason = kept_off_reason(flop)
+        pins = top.pins[flop]
+        tied = pins.get("SCD") is not None and pins.get("SCD") == pins.get("D")
+        print(f"kept off the chains: {plain(flop)} ({reason}), scan input {'tied to its data input' if tied else 'not tied to its data input'}")
+        if not tied:
+            miss(f"the kept-off flop {plain(flop)} does not have its scan input tied to its data input")
+    found = {kept_off_reason(flop)[0] for flop in top.scan_flops()} - {None}
+    absent = sorted(set(KEPT_OFF) - found)
+    chained = sorted(flop for flop in traced if flop in top.instances and kept_off_reason(flop)[0])
+    print(f"scan flops: {len(everything)}, on the chains {len(traced)}, kept off {len(kept)}, "
+          f"on no chain without a reason {len(loose)}, on two {len(twice)}")
+    if loose:
+        miss(f"{len(loose)} scan flops on no chain and not kept off by name", loose)
+    if absent:
+        miss(f"{len(absent)} flops to be kept off the chains are not in the netlist", absent)
+    if chained:
+        miss(f"{len(chained)} flops to be kept off the chains are on one", chained)
     if twice:
-        print(f"MISS {len(twice)} scan flops on two chains, for example {' '.join(twice[:3])}")
-        misses += 1
+        miss(f"{len(twice)} scan flops on two chains", twice)
 
     lengths = [entry["length"] for entry in result["chains"]]
+    for entry in result["chains"]:
+        print(f"FIGURE scan_chain{entry['chain']}_length {entry['length']}")
     print(f"FIGURE scan_chain_length_max {max(lengths)}")
     print(f"FIGURE scan_chain_length_min {min(lengths)}")
+    print(f"FIGURE scan_flops_kept_off {len(kept)}")
+    print(f"FIGURE scan_lockups {result['lockups']}")
     Path(args.json).write_text(json.dumps(result["chains"], indent=1))
     Path(args.plusargs).write_text("".join(
         f"+length{entry['chain']}={entry['length']}\n+invert{entry['chain']}={entry['invert']}\n" for entry in result["chains"]))
