@@ -9,6 +9,7 @@ source $platform_dir/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 
 set corner [lindex $timing_corners 0]
+write_spef $out/final_$corner.spef
 set report [open $out/final_$corner.rpt w]
 puts $report "wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $report "tns_ns [format %.3f [sta::total_negative_slack -max]]"

@@ -14,16 +14,14 @@ CORNERS = ("slow", "fast")
 
 
 def parasitics(level, corner, stage, inputs, build):
-    """Sign-off's extraction first, else the flow's own."""
-    signoff = sorted(Path(build, "signoff", level, "parasitics").glob(f"*{corner}*.spef"))
-    if signoff:
-        return signoff[0], "sign-off extraction"
-    flow = sorted(Path(build, level).glob(f"*{corner}*.spef")) or sorted(Path(build, level).glob("*.spef"))
-    if flow:
-        return flow[0], "the flow's extraction"
+    # the flow writes one SPEF a corner beside the final database, so the
+    # parasitics always belong to the netlist read
+    flow = sorted(Path(build, level).glob(f"final_{corner}*.spef"))
+    if stage == "final" and flow:
+        return flow[0], "the flow's extraction of the final database"
     if inputs == "latest":
         return None, "none, wires ideal"
-    raise Missing(f"no parasitics of {level} at the {corner} corner in {build}/signoff/{level}/parasitics or {build}/{level}")
+    raise Missing(f"no parasitics of {level} at the {corner} corner: {build}/{level}/final_{corner}*.spef not built")
 
 
 def main():
