@@ -228,7 +228,9 @@ integration after a realignment starts at the mark; each later one starts with
 the segment after the previous one ends. Integrations are numbered from 0 after
 each realignment, modulo ``2**16``. Marks while ``ENABLE`` is low still open a
 slot, so the NCO, the decimator and the slot count run whether or not the time
-base is enabled.
+base is enabled. Two marks with no accepted sample between them mark the same
+sample, and the second counts as a mark of its own only where the first came
+while ``ENABLE`` was low.
 
 The Doppler phase of hypothesis ``h`` is 0 in the first segment of an
 integration and advances by ``DOPPLER_STEP[h]``, modulo ``2**32``, in each later

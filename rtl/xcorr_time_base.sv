@@ -40,6 +40,7 @@ module xcorr_time_base (
   localparam int REALIGN_QUIET = 32;
 
   logic        pending;
+  logic        pending_taken;
   logic [3:0]  fill;
   logic [8:0]  slot_next;
   logic        aligned;
@@ -77,7 +78,9 @@ module xcorr_time_base (
   // slots by the decimator's rule
   assign marked = mark || pending;
   assign open_slot = accept && (fill == 4'd0 || fill == 4'd8 || marked);
-  assign mark_event = mark && !pending;
+  // a second mark before the marked sample is the same mark, unless the first
+  // came while the time base was stopped
+  assign mark_event = mark && !pending_taken;
 
   // window around the expected template start
   assign expected = {template_len, 7'd0};
@@ -116,6 +119,7 @@ module xcorr_time_base (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      pending_taken <= 1'b0;
       fill <= 4'd0;
       slot_next <= 9'd0;
     end else begin
@@ -123,6 +127,11 @@ module xcorr_time_base (
         pending <= 1'b0;
       end else if (mark) begin
         pending <= 1'b1;
+      end
+      if (accept) begin
+        pending_taken <= 1'b0;
+      end else if (mark && running) begin
+        pending_taken <= 1'b1;
       end
       if (accept) begin
         fill <= open_slot ? 4'd1 : fill + 4'd1;
