@@ -23,6 +23,19 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+
+# root buffers straight inward of the clock pin: placed away from it, the
+# router runs the trunk along the die edge among the other pins, where it
+# cannot keep the double rule
+set clock_pin [$block findBTerm $clock_port_name]
+set pin_box [$clock_pin getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core [$block getCoreArea]
+foreach iterm [[$clock_pin getNet] getITerms] {
+  set root [$iterm getInst]
+  $root setLocation [expr {$pin_x - [[$root getMaster] getWidth] / 2}] [$core yMin]
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
