@@ -12,7 +12,7 @@ PYTHON ?= python3
 .PHONY: flat-timing flat-timing-fault targets targets-fault restart-latency restart-latency-fault em em-fault
 
 extra-checks:
-	status=0; for check in mbist-netlist scan-shift flat-timing targets em; do \
+	status=0; for check in fourstate mbist-netlist scan-shift flat-timing targets em; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "extra check failed: $$check"; }; \
 	done; exit $$status
 
