@@ -72,7 +72,8 @@ scan-shift-fault: scan-shift
 flat-timing:
 	$(PYTHON) $(EXTRA)/flat_timing.py --runner "$(PNR)" --inputs $(CHECK_INPUTS) --out $(CHECKS)/flat
 
-# 40 delay cells ahead of one partition input flop must show at that flop
+# 40 delay cells ahead of one partition input flop must show at that flop in
+# one of the four copies
 flat-timing-fault:
 	rm -rf $(CHECKS)/flat-fault && mkdir -p $(CHECKS)/flat-fault
 	$(PYTHON) $(EXTRA)/netlists.py --inputs $(CHECK_INPUTS) --list $(CHECKS)/flat-fault/netlists.f
@@ -81,7 +82,7 @@ flat-timing-fault:
 	  --part-netlist $(CHECKS)/flat-fault/part.v > $(CHECKS)/flat-fault/check.log
 	grep -E '^(FIGURE flat_func_slow|func slow)' $(CHECKS)/flat-fault/check.log
 	flop=$$(sed -n 's|.* ahead of \\\(.*\)/D$$|\1|p' $(CHECKS)/flat-fault/slow.txt); \
-	  grep -qF "func slow: worst setup endpoint u_part0/$$flop/D slack -" $(CHECKS)/flat-fault/check.log
+	  grep -qE "func slow: worst setup endpoint u_part[0-3]/$$(printf '%s' "$$flop" | sed 's/[][\\.$$*]/\\&/g')/D slack -" $(CHECKS)/flat-fault/check.log
 
 # floorplan, taps, layers, chains, TopMetal2 spacing, trunks and the restart latency
 targets: restart-latency
