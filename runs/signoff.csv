@@ -2,15 +2,15 @@ name,figure,value
 xcorr_part,bench_ingress_msps,32.003
 xcorr_part,bench_stream_end_ns,240854
 xcorr_part,bench_stream_start_ns,111613
-xcorr_part,cell_area_um2,613543
+xcorr_part,cell_area_um2,613400
 xcorr_part,core_area_um2,1.9102e+06
 xcorr_part,die_area_um2,1.97038e+06
 xcorr_part,excepted_endpoints,0
 xcorr_part,exceptions,1
-xcorr_part,hold_slack_ns,0.08989
+xcorr_part,hold_slack_ns,0.089784
 xcorr_part,period_ns,8.51
-xcorr_part,power_mw,20.9582
-xcorr_part,setup_slack_ns,0.970137
+xcorr_part,power_mw,20.9239
+xcorr_part,setup_slack_ns,0.977628
 xcorr_part,synth_cells,27867
 xcorr_part,timed_endpoints,37458
-xcorr_part,wire_length_um,1.75067e+06
+xcorr_part,wire_length_um,1.75011e+06
