@@ -13,7 +13,7 @@ proc level_libs {corner} {
 }
 
 # floorplan, with margins and channels on the site, row and track grids
-set die_margin 30.24
+set die_margin 60.48
 set channel 40.32
 set channel_max 60.0
 set strip_min_height 302.4
@@ -51,15 +51,19 @@ set middle_pin clk
 # power grid
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set rail_width 0.44
-set topmetal1_width 6.0
+# a channel's pair of TopMetal1 straps keeps 3 um from the partitions' halos,
+# without which the grid stops them short of the north ring
+set topmetal1_width 5.0
 set topmetal1_pitch 80.0
-set topmetal2_width 8.0
+set topmetal1_spacing 4.0
+set topmetal2_width 16.0
 set topmetal2_pitch 100.0
 set sram_metal5_width 4.0
 set sram_metal5_pitch 25.2
 set ring_width 10.0
 set ring_spacing 6.0
-set ring_offset 2.0
+# the ring stands clear of the partitions' halo, which would cut its sides
+set ring_offset 20.0
 set tap_size 10.0
 set taps_per_rail 6
 
