@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tests/fourstate/fourstate.mk
 include scripts/signoff_extra/checks.mk
+include scripts/signoff_extra/supply.mk
 .DEFAULT_GOAL := all
 
 THREADS ?= 4

@@ -9,10 +9,10 @@ EXTRA := scripts/signoff_extra
 PYTHON ?= python3
 
 .PHONY: extra-checks mbist-netlist mbist-netlist-fault scan-shift scan-shift-fault
-.PHONY: flat-timing flat-timing-fault targets targets-fault restart-latency restart-latency-fault em em-fault
+.PHONY: flat-timing flat-timing-fault targets targets-fault restart-latency restart-latency-fault
 
 extra-checks:
-	status=0; for check in fourstate mbist-netlist scan-shift flat-timing targets em; do \
+	status=0; for check in fourstate mbist-netlist scan-shift flat-timing targets em flat-supply; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "extra check failed: $$check"; }; \
 	done; exit $$status
 
@@ -132,29 +132,3 @@ targets-fault: restart-latency-fault
 	grep -q '^MISS xcorr_top TopMetal2 spacing: [1-9]' $(CHECKS)/targets-fault/check.log
 	grep -qF "$$(cat $(CHECKS)/targets-fault/trunk_net) (no non-default rule)" $(CHECKS)/targets-fault/check.log
 	grep -qE '^  MISS supply taps: VDD has [23] north and [23] south .* 1 on other layers' $(CHECKS)/targets-fault/check.log
-
-# supply electromigration at both levels, at the larger of the workload and
-# the memory test
-em_level = $(PYTHON) $(EXTRA)/em.py --runner "$(PNR)" --level $(1) --def $(2) --tech-lef $(TECH_LEF) \
-  --out $(CHECKS)/em/$(1) --mbist-vcd $(CHECKS)/em/mbist.vcd --vcd-scope $(3) $(4)
-
-em:
-	mkdir -p $(CHECKS)/em
-	$(PYTHON) $(EXTRA)/netlists.py --inputs $(CHECK_INPUTS) --list $(CHECKS)/em/netlists.f --monitors $(CHECKS)/em/monitors.svh
-	$(GATESIM) $(CHECKS)/em/mbist.log xcorr_mbist_tb $(GATESIM_CELLS) -f $(CHECKS)/em/netlists.f \
-	  tests/gatesim/xcorr_bist_monitor.sv tests/gatesim/xcorr_mbist_tb.sv +incdir+$(CHECKS)/em -vcd $(CHECKS)/em/mbist.vcd
-	status=0; \
-	$(call em_level,xcorr_part,$(call layout_of,xcorr_part),xcorr_mbist_tb/dut/u_part0) || status=1; \
-	$(call em_level,xcorr_top,$(call layout_of,xcorr_top),xcorr_mbist_tb/dut,--extra-lefs $(PART)/4_abstract.lef --extra-libs $(PART)/4_abstract.lib) || status=1; \
-	rm -f $(CHECKS)/em/mbist.vcd; exit $$status
-
-layout_of = $(if $(filter final,$(CHECK_INPUTS)),build/$(1)/final.def,$(firstword $(wildcard build/$(1)/final.def build/$(1)/4_place.def) build/$(1)/final.def))
-
-# a copy of the partition's grid with its Metal1 rails at a tenth of their width
-em-fault:
-	rm -rf $(CHECKS)/em-fault && mkdir -p $(CHECKS)/em-fault
-	$(PYTHON) $(EXTRA)/thin_rails.py $(call layout_of,xcorr_part) $(CHECKS)/em-fault/part.def
-	! $(PYTHON) $(EXTRA)/em.py --runner "$(PNR)" --level xcorr_part --def $(CHECKS)/em-fault/part.def --tech-lef $(TECH_LEF) \
-	  --out $(CHECKS)/em-fault/xcorr_part --scale 1.0 > $(CHECKS)/em-fault/check.log
-	cat $(CHECKS)/em-fault/check.log
-	grep -q '^FIGURE em_xcorr_part_over [1-9]' $(CHECKS)/em-fault/check.log

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -11,14 +13,38 @@ from pathlib import Path
 # 60% of the DC limit at 1.25 times peak current
 SHARE = 0.60 / 1.25
 NETS = ("VDD", "VSS")
+PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
+ACTIVITIES = ("workload", "mbist")
+SUPPLY_VOLTS = {"slow_1p08V_125C": 1.08, "typ_1p20V_25C": 1.20, "fast_1p32V_m40C": 1.32}
+DROP_CORNER = "slow_1p08V_125C"
 SOURCE_PITCH = 100.0
 FEED_LAYER = {"xcorr_part": "TopMetal1", "xcorr_top": "TopMetal2"}
 ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CUTS = {"Metal1": "Via1", "Metal2": "Via2", "Metal3": "Via3", "Metal4": "Via4", "Metal5": "TopVia1", "TopMetal1": "TopVia2"}
+GRID_SCRIPT = "scripts/signoff_extra/em_grid.tcl"
+POWER_SCRIPT = "scripts/signoff_extra/em_power.tcl"
 
 
 class Missing(Exception):
     pass
+
+
+def figures(path):
+    """FIGURE lines of a log, the last of each name."""
+    if not Path(path).is_file():
+        raise Missing(f"no log {path}")
+    found = {}
+    for line in Path(path).read_text(errors="replace").splitlines():
+        words = line.split()
+        if len(words) == 3 and words[0] == "FIGURE":
+            found[words[1]] = float(words[2])
+    return found
+
+
+def need(found, name, path):
+    if name not in found:
+        raise Missing(f"{path} gives no FIGURE {name}")
+    return found[name]
 
 
 def lef_limits(path):
@@ -39,10 +65,14 @@ def lef_limits(path):
     return limits
 
 
+def def_scale(text):
+    return float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+
 def special_wires(path):
     """Supply wires by net: (layer, width, box) in um."""
     text = Path(path).read_text()
-    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = def_scale(text)
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     if not section:
         raise Missing(f"{path} has no supply wiring")
@@ -70,7 +100,7 @@ def special_wires(path):
 def supply_vias(path, lef_cuts):
     """Supply vias by net and cut layer: (x, y, cuts) in um."""
     text = Path(path).read_text()
-    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = def_scale(text)
     shapes = dict(lef_cuts)
     section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
     for statement in (section.group(1).split(";") if section else []):
@@ -139,16 +169,16 @@ def holding(index, key, x, y):
             if box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin]
 
 
-def cut_layer(first, second, order):
-    low, high = sorted((order.index(first), order.index(second)))
+def cut_layer(first, second):
+    low, high = sorted((ORDER.index(first), ORDER.index(second)))
     if high - low != 1:
         return None
-    return CUTS[order[low]]
+    return CUTS[ORDER[low]]
 
 
 def supply_pins(path):
     text = Path(path).read_text()
-    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = def_scale(text)
     pins = []
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
     for statement in (section.group(1).split(";") if section else []):
@@ -162,14 +192,18 @@ def supply_pins(path):
     return pins
 
 
+def taps(def_path, net, layer="TopMetal2"):
+    """The top's supply pins on TopMetal2: centre and size in um."""
+    return [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, min(box[2] - box[0], box[3] - box[1]))
+            for name, pin_layer, box in supply_pins(def_path) if name == net and pin_layer == layer]
+
+
 def sources(level, def_path, wires, net):
     """Feed points: the top's taps, or points along the partition's pin straps where the top's straps cross."""
     layer = FEED_LAYER[level]
     points = []
     if level == "xcorr_top":
-        for name, pin_layer, box in supply_pins(def_path):
-            if name == net and pin_layer == layer:
-                points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, min(box[2] - box[0], box[3] - box[1])))
+        points = taps(def_path, net, layer)
     else:
         for wire_layer, width, box in wires.get(net, []):
             if wire_layer != layer:
@@ -187,110 +221,105 @@ def sources(level, def_path, wires, net):
     return points
 
 
-def total_power(report):
-    for line in Path(report).read_text().splitlines():
-        words = line.split()
-        if words[:1] == ["Total"] and len(words) >= 5:
-            return float(words[4])
-    raise Missing(f"no total in {report}")
+def write_sources(path, points, volts):
+    Path(path).write_text("".join(f"{x:.3f}, {y:.3f}, {size:.3f}, {volts}\n" for x, y, size in points))
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--runner", required=True)
-    parser.add_argument("--level", required=True, choices=tuple(FEED_LAYER))
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--workload-vcd", default="")
-    parser.add_argument("--mbist-vcd", default="")
-    parser.add_argument("--vcd-scope", default="")
-    parser.add_argument("--spef", default="")
-    parser.add_argument("--extra-lefs", default="")
-    parser.add_argument("--extra-libs", default="")
-    parser.add_argument("--scale", type=float, help="peak over the analysed current, given instead of measured")
-    args = parser.parse_args()
-
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    if not Path(args.def_path).is_file():
-        raise Missing(f"no layout {args.def_path}")
-    limits = lef_limits(args.tech_lef)
-    wires = special_wires(args.def_path)
-    vias = supply_vias(args.def_path, lef_vias(args.tech_lef))
-    for net in NETS:
-        points = sources(args.level, args.def_path, wires, net)
-        (out / f"{net}.vsrc").write_text("".join(f"{x:.3f}, {y:.3f}, {size:.3f}, {1.08 if net == 'VDD' else 0.0}\n" for x, y, size in points))
-        print(f"{net}: {len(points)} feed points on {FEED_LAYER[args.level]}")
-
-    # one grid run on the workload's activity, or the tool's default where none is given
-    environment = dict(os.environ, OUT=str(out), DEF=args.def_path, MODE="func", SDC=f"constraints/{args.level}.sdc",
-                       SPEF=args.spef, VCD=args.workload_vcd, VCD_SCOPE=args.vcd_scope,
-                       EXTRA_LEFS=args.extra_lefs, EXTRA_LIBS=args.extra_libs, LEVEL=args.level)
+def run_tool(runner, script, environment, log):
+    environment = dict(os.environ, **environment)
     environment.setdefault("THREADS", "4")
-    log = out / "grid.log"
     with open(log, "w") as handle:
-        status = subprocess.run(shlex.split(args.runner) + ["scripts/signoff_extra/em_grid.tcl"], env=environment,
-                                stdout=handle, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL).returncode
+        status = subprocess.run(shlex.split(runner) + [script], env=environment, stdout=handle,
+                                stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL).returncode
     if status != 0:
-        print("\n".join(log.read_text().splitlines()[-15:]))
-        raise Missing(f"the grid analysis failed, see {log}")
-    workload_power = total_power(out / "power.rpt")
-    activity = "the workload's" if args.workload_vcd else "the tool's default (no workload activity given)"
-    print(f"power {workload_power * 1e3:.1f} mW from {activity} activity")
+        print("\n".join(Path(log).read_text(errors="replace").splitlines()[-15:]))
+        raise Missing(f"{script} failed, see {log}")
+    return Path(log).read_text(errors="replace")
 
-    # peak current: the larger of the workload and the memory test
-    if args.scale is not None:
-        scale, basis = args.scale, "given"
-    elif args.mbist_vcd:
-        environment.update(VCD=args.mbist_vcd, MODE="mbist", OUT=str(out / "mbist"))
-        (out / "mbist").mkdir(exist_ok=True)
-        for net in NETS:
-            (out / "mbist" / f"{net}.vsrc").write_text((out / f"{net}.vsrc").read_text())
-        with open(out / "mbist" / "grid.log", "w") as handle:
-            status = subprocess.run(shlex.split(args.runner) + ["scripts/signoff_extra/em_grid.tcl"], env=environment,
-                                    stdout=handle, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL).returncode
-        if status != 0:
-            raise Missing(f"the memory test's grid analysis failed, see {out / 'mbist' / 'grid.log'}")
-        mbist_power = total_power(out / "mbist" / "power.rpt")
-        scale, basis = max(1.0, mbist_power / workload_power), f"memory test {mbist_power * 1e3:.1f} mW"
-    else:
-        raise Missing("no activity of the memory test, so the peak current is unknown")
-    print(f"peak scale {scale:.3f} ({basis})")
 
-    worst_share = 0.0
-    worst = None
+def grid_runs(runner, def_path, corner, runs, out, extra_lefs=""):
+    """The router's grid analysis of each run, on both rails; checks that every powered cell was found."""
+    log = run_tool(runner, GRID_SCRIPT, {"OUT": str(out), "DEF": str(def_path), "CORNER": corner, "RUNS": " ".join(runs),
+                                         "VOLTS": str(SUPPLY_VOLTS[corner]), "EXTRA_LEFS": extra_lefs}, out / "grid.log")
+    for run in runs:
+        match = re.search(rf"^run {run}: (\d+) cells of (\d+) not found, (\d+) cells without power, (\d+) of them with signal pins$", log, re.M)
+        if not match:
+            raise Missing(f"the grid analysis of {run} set no cell power, see {out / 'grid.log'}")
+        unset, total, unpowered, logic = (int(value) for value in match.groups())
+        print(f"{run}: power set on {total - unset} cells, {unpowered} fill cells left at their leakage")
+        if unset:
+            raise Missing(f"{unset} cells of the {run} power file are not in {def_path}")
+        if logic:
+            raise Missing(f"{logic} cells with signal pins in {def_path} have no power in the {run} file")
+
+
+def block_pins(out, wires):
+    """Adds the supply pins of blocks, as the grid analysis placed them, to the wires."""
+    path = out / "block_pins.txt"
+    if not path.is_file():
+        raise Missing(f"no block pins {path}")
+    count = 0
+    for line in path.read_text().splitlines():
+        net, layer, *box = line.split()
+        box = tuple(float(value) for value in box)
+        wires.setdefault(net, []).append((layer, min(box[2] - box[0], box[3] - box[1]), box))
+        count += 1
+    return count
+
+
+def piece_currents(out, runs, net):
+    """Current of each piece in each run, keyed by its two ends."""
+    pieces = {}
+    expected = ["node0 layer", "node0 x location", "node0 y location", "node1 layer", "node1 x location", "node1 y location", "current"]
+    for index, run in enumerate(runs):
+        path = out / f"{run}_{net}.em.csv"
+        if not path.is_file():
+            raise Missing(f"no currents {path}")
+        with open(path) as handle:
+            rows = csv.reader(handle)
+            header = [name.strip().lower() for name in next(rows)]
+            if header != expected:
+                raise Missing(f"{path} has the columns {header}, not {expected}")
+            for row in rows:
+                key = tuple(row[:6])
+                currents = pieces.get(key)
+                if currents is None:
+                    currents = pieces[key] = [0.0] * len(runs)
+                currents[index] = abs(float(row[6]))
+    return pieces
+
+
+def judge(runs, out, wires, vias, limits, label):
+    """Share of the DC limit of every supply wire and via at each run's current; prints the worst."""
+    worst = [(0.0, None)] * len(runs)
+    peak = (0.0, None)
     over = 0
     unmatched = 0
-    pieces = 0
+    count = 0
+    ranking = []
     for net in NETS:
         wire_index = buckets((layer, box, width) for layer, width, box in wires.get(net, []))
         via_index = buckets((layer, box[:4], (number, box)) for (name, layer), boxes in vias.items() if name == net
                             for number, box in enumerate(boxes))
-        through = {}
-        with open(out / f"{net}.em.csv") as handle:
-            rows = list(csv.reader(handle))
-        header = [name.strip().lower() for name in rows[0]]
-        expected = ["node0 layer", "node0 x location", "node0 y location", "node1 layer", "node1 x location", "node1 y location", "current"]
-        if header != expected:
-            raise Missing(f"{net}.em.csv has the columns {header}, not {expected}")
-        for row in rows[1:]:
-            first, x1, y1, second, x2, y2, current = row
-            x1, y1, x2, y2, current = float(x1), float(y1), float(x2), float(y2), abs(float(current))
-            pieces += 1
+        arrays = {}
+        checked = []
+        for key, currents in piece_currents(out, runs, net).items():
+            first, x1, y1, second, x2, y2 = key
+            x1, y1, x2, y2 = float(x1), float(y1), float(x2), float(y2)
+            count += 1
 
             # a via array carries the sum of its pieces, shared by its cuts
             if first != second:
-                layer = cut_layer(first, second, ORDER)
+                layer = cut_layer(first, second)
                 found = holding(via_index, layer, x1, y1) if layer else []
                 if not found:
                     unmatched += 1
-                    if unmatched <= 3:
+                    if unmatched <= 5:
                         print(f"no via for {net} {first} to {second} at ({x1}, {y1})")
                     continue
                 number, box = found[0][1]
-                key = (layer, number)
-                through[key] = (through.get(key, (0.0, box))[0] + current, box)
+                total, _ = arrays.get((layer, number), ([0.0] * len(runs), box))
+                arrays[(layer, number)] = ([total[run] + currents[run] for run in range(len(runs))], box)
                 continue
 
             # a wire piece, or a landing pad inside a via stack, by its narrow side
@@ -299,34 +328,234 @@ def main():
             if found:
                 width = max(found)
             else:
-                pads = [box for layer in CUTS.values() for box, _ in holding(via_index, layer, x1, y1)]
+                pads = [box for layer in CUTS.values() for box, _ in holding(via_index, layer, x1, y1)
+                        if box[0] - 1e-3 <= x2 <= box[2] + 1e-3 and box[1] - 1e-3 <= y2 <= box[3] + 1e-3]
                 if not pads:
                     unmatched += 1
-                    if unmatched <= 3:
+                    if unmatched <= 5:
                         print(f"no wire for {net} {first} from ({x1}, {y1}) to ({x2}, {y2})")
                     continue
                 width = max(min(box[2] - box[0], box[3] - box[1]) for box in pads)
-            share = current * 1e3 * scale / (limits[first][0] * width)
-            if share > SHARE:
-                over += 1
-            if share > worst_share:
-                worst_share, worst = share, (net, first, (x1, y1, x2, y2), current)
+            checked.append((currents, limits[first][0] * width, (net, first, f"{width:.2f} um wide", (x1, y1, x2, y2))))
+        for (layer, _), (currents, box) in arrays.items():
+            checked.append((currents, limits[layer][0] * box[4], (net, layer, f"{box[4]} cuts", tuple(round(value, 3) for value in box[:4]))))
 
-        for (layer, _), (current, box) in through.items():
-            share = current * 1e3 * scale / (limits[layer][0] * box[4])
-            if share > SHARE:
+        for currents, capacity, place in checked:
+            shares = [current * 1e3 / capacity for current in currents]
+            largest = max(shares)
+            if largest > SHARE:
                 over += 1
-            if share > worst_share:
-                worst_share, worst = share, (net, f"{layer} ({box[4]} cuts)", box[:4], current)
-    print(f"{pieces} pieces, {unmatched} without a matching wire or via, {over} wires or vias over {SHARE:.0%} of the limit at peak")
-    if worst:
-        net, layer, place, current = worst
-        print(f"worst: {net} {layer} at {place}, {current * 1e3:.3f} mA before scaling")
-    print(f"FIGURE em_{args.level}_worst_pct {100 * worst_share:.1f}")
-    print(f"FIGURE em_{args.level}_over {over}")
+            for run, share in enumerate(shares):
+                if share > worst[run][0]:
+                    worst[run] = (share, place)
+            if largest > peak[0]:
+                peak = (largest, (place, [current * 1e3 for current in currents], capacity))
+            ranking.append((largest, place, currents))
+
+    ranking.sort(key=lambda item: -item[0])
+    with open(out / "worst.txt", "w") as handle:
+        handle.write(f"share of the DC limit  net  layer  size  place (um)  current (mA) in {' '.join(runs)}\n")
+        for share, place, currents in ranking[:200]:
+            net, layer, size, box = place
+            handle.write(f"{100 * share:6.1f}%  {net} {layer} {size} {box} {' '.join(f'{1e3 * current:.3f}' for current in currents)}\n")
+
+    print(f"{count} pieces, {unmatched} without a matching wire or via, {over} wires or vias over {SHARE:.0%} of the limit at peak")
+    for run, (share, place) in zip(runs, worst):
+        print(f"FIGURE em_{label}_{run}_worst_pct {100 * share:.1f}")
+    if peak[1]:
+        (net, layer, size, box), currents, capacity = peak[1]
+        print(f"worst: {net} {layer} {size} at {box}, "
+              f"{' and '.join(f'{current:.3f} mA in {run}' for run, current in zip(runs, currents))}, limit {capacity:.3f} mA")
+    print(f"FIGURE em_{label}_worst_pct {100 * peak[0]:.1f}")
+    print(f"FIGURE em_{label}_over {over}")
     if unmatched:
         print(f"MISS {unmatched} pieces could not be matched to a wire or via")
-    return 1 if over or unmatched or pieces == 0 else 0
+    return 1 if over or unmatched or count == 0 else 0
+
+
+def window(args):
+    found = figures(args.log)
+    start = need(found, "stream_start_ns", args.log)
+    end = need(found, "stream_end_ns", args.log)
+
+    # the bench counts time in nominal periods, and the window is passed on in edges
+    first = round(start / args.period_ns + 0.5)
+    last = round(end / args.period_ns + 0.5)
+    if last <= first:
+        raise Missing(f"{args.log}: the streaming window is empty")
+    print(f"+activity_from_edge={first}")
+    print(f"+activity_to_edge={last}")
+    return 0
+
+
+def instance_powers(path):
+    """Total power of each cell in watts, by name without escapes."""
+    if not Path(path).is_file():
+        raise Missing(f"no cell powers {path}")
+    powers = {}
+    for entry in json.loads(Path(path).read_text()):
+        powers[entry["name"].replace("\\", "")] = float(entry["total"])
+    if not powers:
+        raise Missing(f"{path} holds no cells")
+    return powers
+
+
+def write_powers(path, powers):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("".join(f"{name} {value:.6e}\n" for name, value in sorted(powers.items())))
+
+
+def power(args):
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # the netlist runs must have dumped the same stretch of stream as the RTL run
+    counted = figures(args.count_log)
+    activities = []
+    for activity, log, vcd, scope in (("workload", args.workload_log, args.workload_vcd, args.workload_scope),
+                                      ("mbist", args.mbist_log, args.mbist_vcd, args.mbist_scope)):
+        found = figures(log)
+        start, end = need(found, "activity_from_ns", log), need(found, "activity_to_ns", log)
+        if activity == "workload":
+            for name in ("activity_samples_at_start", "activity_samples_at_end"):
+                if need(found, name, log) != need(counted, name, args.count_log):
+                    raise Missing(f"{name} is {found[name]:.0f} in {log} but {counted[name]:.0f} in the RTL run")
+            print(f"workload window {start:.1f} to {end:.1f} ns, samples {found['activity_samples_at_start']:.0f} "
+                  f"to {found['activity_samples_at_end']:.0f} as in the RTL run")
+        else:
+            print(f"memory test window {start:.1f} to {end:.1f} ns")
+        if not Path(vcd).is_file():
+            raise Missing(f"no dump {vcd}")
+        activities += [activity, vcd, scope]
+
+    spef = {}
+    for level, folder in (("TOP", args.top_dir), ("PART", args.part_dir)):
+        for corner in SUPPLY_VOLTS:
+            path = Path(folder) / f"final_{corner}.spef"
+            if not path.is_file():
+                raise Missing(f"no parasitics {path}")
+        spef[level] = str(Path(folder) / "final_CORNER.spef")
+        if not (Path(folder) / "final.v").is_file():
+            raise Missing(f"no netlist {Path(folder) / 'final.v'}")
+    if not Path(args.activity_hook).is_file():
+        raise Missing(f"no activity hook {args.activity_hook}")
+    run_tool(args.runner, POWER_SCRIPT, {"OUT": str(out), "CORNERS": " ".join(SUPPLY_VOLTS), "ACTIVITY_HOOK": args.activity_hook,
+                                         "ACTIVITIES": " ".join(activities), "TOP_SPEF": spef["TOP"], "PART_SPEF": spef["PART"],
+                                         "TOP_NETLIST": str(Path(args.top_dir) / "final.v"),
+                                         "PART_NETLIST": str(Path(args.part_dir) / "final.v")}, out / "power.log")
+    for activity in ACTIVITIES:
+        annotation = (out / f"{activity}_annotation.rpt").read_text()
+        unannotated = int(re.search(r"unannotated\s+(\d+)", annotation).group(1))
+        print(f"{activity}: {unannotated} pins without activity from the dump")
+        if unannotated:
+            raise Missing(f"the {activity} dump leaves {unannotated} pins without activity")
+
+    # the corner that draws the most current
+    cells = {}
+    current = {}
+    summary = {"corners": {}, "levels": {}}
+    for activity in ACTIVITIES:
+        for corner, volts in SUPPLY_VOLTS.items():
+            cells[activity, corner] = instance_powers(out / f"{activity}_{corner}.json")
+            total = sum(cells[activity, corner].values())
+            current[activity, corner] = total / volts
+            summary["corners"][f"{activity} {corner}"] = {"mw": 1e3 * total, "ma": 1e3 * total / volts}
+            print(f"FIGURE supply_{activity}_{corner}_mw {1e3 * total:.2f}")
+            print(f"FIGURE supply_{activity}_{corner}_ma {1e3 * total / volts:.2f}")
+    corner = max(SUPPLY_VOLTS, key=lambda name: max(current[activity, name] for activity in ACTIVITIES))
+    print(f"peak current at {corner}: {1e3 * max(current[activity, corner] for activity in ACTIVITIES):.1f} mA")
+    summary.update(em_corner=corner, drop_corner=DROP_CORNER, volts=SUPPLY_VOLTS)
+
+    # per level: the partition's worst copy cell by cell, the top with each partition as one block
+    for activity in ACTIVITIES:
+        powers = cells[activity, corner]
+        part = {}
+        top = {}
+        for name, value in powers.items():
+            owner, _, inner = name.partition("/")
+            if owner in PARTITIONS and inner:
+                part[inner] = max(part.get(inner, 0.0), value)
+                top[owner] = top.get(owner, 0.0) + value
+            else:
+                top[name] = value
+        write_powers(out / "xcorr_part" / f"{activity}.power", part)
+        write_powers(out / "xcorr_top" / f"{activity}.power", top)
+        write_powers(out / "flat" / f"{activity}_{corner}.power", powers)
+        summary["levels"][activity] = {owner: 1e3 * top[owner] for owner in PARTITIONS}
+        summary["levels"][activity]["xcorr_part worst copy"] = 1e3 * sum(part.values())
+        summary["levels"][activity]["top cells"] = 1e3 * sum(value for name, value in top.items() if name not in PARTITIONS)
+        print(f"{activity} at {corner}: partitions {' '.join(f'{1e3 * top[owner]:.2f}' for owner in PARTITIONS)} mW, "
+              f"top cells {summary['levels'][activity]['top cells']:.2f} mW")
+    write_powers(out / "flat" / f"workload_{DROP_CORNER}.power", cells["workload", DROP_CORNER])
+    (out / "power.json").write_text(json.dumps(summary, indent=1))
+    return 0
+
+
+def level(args):
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    summary_path = Path(args.power) / "power.json"
+    if not summary_path.is_file():
+        raise Missing(f"no power summary {summary_path}")
+    corner = json.loads(summary_path.read_text())["em_corner"]
+    if not Path(args.def_path).is_file():
+        raise Missing(f"no layout {args.def_path}")
+    limits = lef_limits(args.tech_lef)
+    wires = special_wires(args.def_path)
+    vias = supply_vias(args.def_path, lef_vias(args.tech_lef))
+
+    runs = []
+    for activity in ACTIVITIES:
+        source = Path(args.power) / args.level / f"{activity}.power"
+        if not source.is_file():
+            raise Missing(f"no cell powers {source}")
+        shutil.copyfile(source, out / f"{activity}.power")
+        runs.append(activity)
+    for net in NETS:
+        points = sources(args.level, args.def_path, wires, net)
+        for run in runs:
+            write_sources(out / f"{run}_{net}.vsrc", points, SUPPLY_VOLTS[corner] if net == "VDD" else 0.0)
+        print(f"{net}: {len(points)} feed points on {FEED_LAYER[args.level]}")
+    print(f"corner {corner}, the one that draws the most current")
+
+    grid_runs(args.runner, args.def_path, corner, runs, out, args.extra_lefs)
+    print(f"{block_pins(out, wires)} supply pin shapes of blocks")
+    return judge(runs, out, wires, vias, limits, args.level)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("window", help="the streaming window of an RTL workload run, in clock edges")
+    command.add_argument("log")
+    command.add_argument("--period-ns", type=float, required=True)
+
+    command = commands.add_parser("power", help="power of every cell in both runs at every corner")
+    command.add_argument("--runner", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("--top-dir", required=True)
+    command.add_argument("--part-dir", required=True)
+    command.add_argument("--count-log", required=True)
+    command.add_argument("--workload-log", required=True)
+    command.add_argument("--workload-vcd", required=True)
+    command.add_argument("--mbist-log", required=True)
+    command.add_argument("--mbist-vcd", required=True)
+    command.add_argument("--activity-hook", required=True, help="Tcl file whose read_activity proc reads a dump of nets")
+    command.add_argument("--workload-scope", default="xcorr_tb/dut")
+    command.add_argument("--mbist-scope", default="xcorr_mbist_tb/dut")
+
+    command = commands.add_parser("level", help="electromigration of one level's grid")
+    command.add_argument("--runner", required=True)
+    command.add_argument("--level", required=True, choices=tuple(FEED_LAYER))
+    command.add_argument("--def", dest="def_path", required=True)
+    command.add_argument("--tech-lef", required=True)
+    command.add_argument("--power", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("--extra-lefs", default="")
+
+    args = parser.parse_args()
+    return {"window": window, "power": power, "level": level}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,98 @@
+CHECKS ?= build/checks
+EXTRA ?= scripts/signoff_extra
+PYTHON ?= python3
+STAMP ?= $(PYTHON) scripts/stamp.py
+GATESIM ?= tools/gatesim.sh
+GATESIM_CELLS ?= tests/gatesim/cells.f
+ACTIVITY_HOOK ?= tools/read_activity.tcl
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# final databases of both levels, with every corner's parasitics
+SUPPLY := $(CHECKS)/supply
+SUPPLY_BUILD ?= build
+SUPPLY_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+SUPPLY_NETLISTS = $(SUPPLY_BUILD)/xcorr_part/final.v $(SUPPLY_BUILD)/xcorr_top/final.v
+SUPPLY_INPUTS = $(SUPPLY_NETLISTS) $(foreach level,xcorr_part xcorr_top,$(SUPPLY_BUILD)/$(level)/final.def \
+  $(foreach corner,$(SUPPLY_CORNERS),$(SUPPLY_BUILD)/$(level)/final_$(corner).spef)) $(SUPPLY_BUILD)/xcorr_part/xcorr_part.lef
+# the bench's nominal clock period, which its window figures count in
+BENCH_PERIOD_NS := 8.51
+
+.PHONY: em em-fault flat-supply flat-supply-fault
+
+# Activity of the workload's streaming window and of the memory test on the
+# final netlists. The RTL run gives the window; a second RTL run counts the
+# ingress samples at its ends, which the netlist run must match.
+$(SUPPLY)/activity.stamp: FORCE
+	@$(STAMP) $@ $(SUPPLY_NETLISTS) $(wildcard rtl/*.sv) tb/xcorr_tb.sv $(wildcard tb/*.svh) $(wildcard tests/cases/workload.*) \
+	  tests/gatesim/xcorr_mbist_tb.sv tests/gatesim/xcorr_bist_monitor.sv $(EXTRA)/activity_window.sv $(EXTRA)/em.py
+
+$(SUPPLY)/activity/done: $(SUPPLY)/activity.stamp
+	rm -rf $(@D) && mkdir -p $(@D)
+	ls rtl/*.sv > $(@D)/rtl.f
+	$(GATESIM) $(@D)/rtl.log xcorr_tb $(GATESIM_CELLS) -f $(@D)/rtl.f tb/xcorr_tb.sv +incdir+tb +test=workload
+	grep -qx 'BENCH PASS' $(@D)/rtl.log
+	$(PYTHON) $(EXTRA)/em.py window $(@D)/rtl.log --period-ns $(BENCH_PERIOD_NS) > $(@D)/window.args
+	$(GATESIM) $(@D)/count.log xcorr_tb $(GATESIM_CELLS) -f $(@D)/rtl.f tb/xcorr_tb.sv +incdir+tb +test=workload \
+	  $(EXTRA)/activity_window.sv --top xcorr_activity_window +define+ACTIVITY_BENCH=xcorr_tb -f $(@D)/window.args +activity_finish
+	$(PYTHON) $(EXTRA)/netlists.py --build $(SUPPLY_BUILD) --inputs final --list $(@D)/netlists.f --monitors $(@D)/monitors.svh
+	$(GATESIM) $(@D)/workload.log xcorr_tb $(GATESIM_CELLS) -f $(@D)/netlists.f tb/xcorr_tb.sv +incdir+tb +test=workload \
+	  $(EXTRA)/activity_window.sv --top xcorr_activity_window +define+ACTIVITY_BENCH=xcorr_tb -f $(@D)/window.args \
+	  +activity_vcd=$(@D)/workload.vcd +activity_finish
+	$(GATESIM) $(@D)/mbist.log xcorr_mbist_tb $(GATESIM_CELLS) -f $(@D)/netlists.f tests/gatesim/xcorr_bist_monitor.sv \
+	  tests/gatesim/xcorr_mbist_tb.sv +incdir+$(@D) $(EXTRA)/activity_window.sv --top xcorr_activity_window \
+	  +define+ACTIVITY_BENCH=xcorr_mbist_tb +activity_from_edge=16 +activity_vcd=$(@D)/mbist.vcd
+	grep -h '^FIGURE activity' $(@D)/count.log $(@D)/workload.log $(@D)/mbist.log
+	touch $@
+
+# power of every cell in both windows at every corner, and the corner that
+# draws the most current
+$(SUPPLY)/power.stamp: FORCE
+	@$(STAMP) $@ $(SUPPLY_INPUTS) $(EXTRA)/em.py $(EXTRA)/em_power.tcl $(ACTIVITY_HOOK) flow/kit.tcl constraints/xcorr_top.sdc
+
+$(SUPPLY)/power/power.json: $(SUPPLY)/activity/done $(SUPPLY)/power.stamp
+	rm -rf $(@D)
+	$(PYTHON) $(EXTRA)/em.py power --runner "$(PNR)" --activity-hook $(ACTIVITY_HOOK) --out $(@D) --top-dir $(SUPPLY_BUILD)/xcorr_top \
+	  --part-dir $(SUPPLY_BUILD)/xcorr_part --count-log $(<D)/count.log --workload-log $(<D)/workload.log \
+	  --workload-vcd $(<D)/workload.vcd --mbist-log $(<D)/mbist.log --mbist-vcd $(<D)/mbist.vcd
+
+supply_level = $(PYTHON) $(EXTRA)/em.py level --runner "$(PNR)" --level $(1) --def $(2) --tech-lef $(TECH_LEF) \
+  --power $(SUPPLY)/power --out $(3) --extra-lefs $(SUPPLY_BUILD)/xcorr_part/xcorr_part.lef
+
+# every supply wire and via of each level at peak current
+em: $(SUPPLY)/power/power.json
+	rm -rf $(SUPPLY)/em
+	status=0; \
+	$(call supply_level,xcorr_part,$(SUPPLY_BUILD)/xcorr_part/final.def,$(SUPPLY)/em/xcorr_part) || status=1; \
+	$(call supply_level,xcorr_top,$(SUPPLY_BUILD)/xcorr_top/final.def,$(SUPPLY)/em/xcorr_top) || status=1; \
+	exit $$status
+
+# The partition with its memory test drawing ten times its current. The
+# workload alone must stay under the limit, so the miss is the memory test's.
+em-fault: $(SUPPLY)/power/power.json
+	rm -rf $(SUPPLY)/em-fault && mkdir -p $(SUPPLY)/em-fault/power/xcorr_part
+	cp $(SUPPLY)/power/power.json $(SUPPLY)/em-fault/power/
+	cp $(SUPPLY)/power/xcorr_part/workload.power $(SUPPLY)/em-fault/power/xcorr_part/
+	awk '{ print $$1, $$2 * 10 }' $(SUPPLY)/power/xcorr_part/mbist.power > $(SUPPLY)/em-fault/power/xcorr_part/mbist.power
+	! $(PYTHON) $(EXTRA)/em.py level --runner "$(PNR)" --level xcorr_part --def $(SUPPLY_BUILD)/xcorr_part/final.def \
+	  --tech-lef $(TECH_LEF) --power $(SUPPLY)/em-fault/power --out $(SUPPLY)/em-fault/xcorr_part > $(SUPPLY)/em-fault/check.log
+	cat $(SUPPLY)/em-fault/check.log
+	grep -q '^FIGURE em_xcorr_part_over [1-9]' $(SUPPLY)/em-fault/check.log
+	grep -q '^FIGURE em_xcorr_part_workload_worst_pct \([0-9]\|[1-3][0-9]\|4[0-7]\)\.' $(SUPPLY)/em-fault/check.log
+
+flat_supply = $(PYTHON) $(EXTRA)/flat_supply.py --runner "$(PNR)" --top-def $(SUPPLY_BUILD)/xcorr_top/final.def \
+  --part-def $(SUPPLY_BUILD)/xcorr_part/final.def --tech-lef $(TECH_LEF) --power $(SUPPLY)/power
+
+# drop and electromigration of the whole grid, the partitions' own included,
+# fed at the six taps a rail
+flat-supply: $(SUPPLY)/power/power.json
+	rm -rf $(SUPPLY)/flat
+	$(flat_supply) --out $(SUPPLY)/flat
+
+# the same grid fed at one tap a rail
+flat-supply-fault: $(SUPPLY)/power/power.json
+	rm -rf $(SUPPLY)/flat-fault && mkdir -p $(SUPPLY)/flat-fault
+	! $(flat_supply) --out $(SUPPLY)/flat-fault --taps-per-rail 1 > $(SUPPLY)/flat-fault/check.log
+	cat $(SUPPLY)/flat-fault/check.log
+	grep -q '^VDD: fed at ([0-9.]*, [0-9.]*)$$' $(SUPPLY)/flat-fault/check.log
+	grep -q '^MISS VDD drops' $(SUPPLY)/flat-fault/check.log
+	grep -q '^MISS VSS drops' $(SUPPLY)/flat-fault/check.log
