@@ -79,9 +79,9 @@ pending list.
        during the memory test.
      - medium
      - Peak current is the larger of the workload and the memory test.
-     - ``make em``, which scales the current by the larger of the workload and
-       the memory test; its figures are estimates until it reads the
-       workload's activity (pending)
+     - ``make em``, which solves each level's grid with the activity of the
+       workload and of the memory test on the final netlists at the fast
+       corner, and judges every piece at the larger current
    * - R9
      - The magnitude SRAMs' Metal4 supply pins were left unconnected at the
        top.
@@ -138,4 +138,6 @@ pending list.
      - A flat drop and electromigration run of the whole grid from the six taps
        per rail, with the four partitions' grids and currents, held to 1.6% and
        48%.
-     - not yet covered: the flat supply run is later work (pending)
+     - ``make flat-supply``, which replaces each partition instance by the
+       partition's own cells and grid and solves the whole grid from the six
+       taps a rail

@@ -449,8 +449,9 @@ The top places the four partitions in a row from west to east with channels of
 strip holds the ingress and time base at its west end, a magnitude unit below
 each partition, the magnitude SRAMs near the middle, and the peak lists, report
 and AXI interface at its east end. The clock pin is at the middle of the south
-edge. The partition outline is its core plus 10 um, and the die adds 30 um a
-side.
+edge. The partition outline is its core plus 10 um, and the die adds 60 um a
+side, where the supply ring stands 20 um clear of the core so that the
+partitions' 10 um halos never cut it.
 
 Power
 =====
@@ -458,7 +459,10 @@ Power
 The partition grid has Metal1 rails, Metal5 straps that also cross the SRAMs'
 Metal4 supply pins, and TopMetal1 straps whose shapes are the partition's supply
 pins. The top grid has TopMetal1 and TopMetal2; over a partition only TopMetal2
-belongs to the top. The magnitude SRAMs get a macro grid of their own, and
+belongs to the top, so a pair of TopMetal1 straps runs up the middle of every
+channel from the south ring to the north ring and carries the partitions'
+current between the taps and the TopMetal2 straps. The magnitude SRAMs get a
+macro grid of their own, and
 ``VDDARRAY!`` joins VDD at both levels. Each rail has six taps on TopMetal2,
 three on the north edge and three on the south. The drop limit of 2% at 1.25
 times the peak workload is 1.6% at the workload, shared as 0.5% in the partition
