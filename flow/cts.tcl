@@ -24,16 +24,17 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
 
-# root buffers straight inward of the clock pin: placed away from it, the
-# router runs the trunk along the die edge among the other pins, where it
-# cannot keep the double rule
+# root buffers with their input straight inward of the clock pin: placed away
+# from it, the router runs the trunk along the die edge among the other pins,
+# where it cannot keep the double rule
 set clock_pin [$block findBTerm $clock_port_name]
 set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set core [$block getCoreArea]
 foreach iterm [[$clock_pin getNet] getITerms] {
   set root [$iterm getInst]
-  $root setLocation [expr {$pin_x - [[$root getMaster] getWidth] / 2}] [$core yMin]
+  set input_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2 - [lindex [$root getLocation] 0]}]
+  $root setLocation [expr {$pin_x - $input_x}] [$core yMin]
 }
 detailed_placement
 set_propagated_clock [all_clocks]
