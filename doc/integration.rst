@@ -4,7 +4,9 @@ Integration notes
 
 ``xcorr_top`` is delivered as a hard block with its GDS, abstract LEF, Liberty
 views for the slow, typical and fast corners, the final netlist, the extracted
-parasitics and the constraints of its three modes. This page lists what the
+parasitics and the constraints of its three modes, which ``make handoff``
+gathers in ``build/handoff``. The constraints take the mode from the timer's
+``MODE`` variable (``func``, ``shift`` or ``mbist``). This page lists what the
 chip around it must provide. Port timing and register behaviour are specified
 in the interface document.
 
@@ -45,6 +47,26 @@ Power
 Supplies enter on TopMetal2 at six taps per rail, three on the north edge and
 three on the south, where the chip's TopMetal2 straps are to land. The block's
 drop limit of 1.1% at the top and 0.5% in the partitions assumes those taps.
+Each tap is a 10 um square on the block's supply ring, at a sixth, a half and
+five sixths of the die width. The die is 4,834.56 x 2,400.30 um, and the taps
+stand at these centres:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - north edge, y
+     - south edge, y
+     - x of the three taps
+   * - VDD
+     - 2,380.82 um
+     - 19.48 um
+     - 806, 2,417 and 4,029 um
+   * - VSS
+     - 2,364.82 um
+     - 35.48 um
+     - 806, 2,417 and 4,029 um
+
 ``VDDARRAY!`` of the SRAMs is joined to VDD inside the block.
 
 Test

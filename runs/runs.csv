@@ -18,3 +18,9 @@ backend_fanout,xcorr_part,detailed route,0.982,0.000,0.085,5,0,613543
 backend_fanout,xcorr_top,detailed route,0.259,0.000,0.085,14,0,714993
 signoff_xcorr_part_3,xcorr_part,whole sign-off,0.970,0.000,0.090,,0,613543
 signoff_xcorr_top_2,xcorr_top,sign-off without DRC,0.272,0.000,0.079,,,714990
+backend_trunk,xcorr_part,detailed route,0.795,0.000,0.071,8,0,
+backend_trunk,xcorr_top,detailed route,0.290,0.000,0.075,15,0,
+signoff_xcorr_part_4,xcorr_part,whole sign-off,0.978,0.000,0.090,,0,613400
+signoff_xcorr_top_3,xcorr_top,whole sign-off (IR failed),0.297,0.000,0.072,,0,711370
+backend_grid,xcorr_top,detailed route,0.223,0.000,0.082,92,0,
+signoff_xcorr_top_4,xcorr_top,whole sign-off,0.254,0.000,0.087,,0,711500
