@@ -5,7 +5,9 @@ Own checks on the final layouts, second run
 Every own check and its fault target was run from make on the layouts of commit
 ``be9f5b7``, the ones that the last whole sign-off runs judged. They measure
 what the sign-off command does not. Each check passed, and each planted fault
-made its check fail.
+made its check fail. The checks ran again, without the fault targets, at the
+end of ``make signoff`` in a clean checkout of the same commit, which built
+the same layouts, and printed the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -24,3 +24,7 @@ signoff_xcorr_part_4,xcorr_part,whole sign-off,0.978,0.000,0.090,,0,613400
 signoff_xcorr_top_3,xcorr_top,whole sign-off (IR failed),0.297,0.000,0.072,,0,711370
 backend_grid,xcorr_top,detailed route,0.223,0.000,0.082,92,0,
 signoff_xcorr_top_4,xcorr_top,whole sign-off,0.254,0.000,0.087,,0,711500
+backend_root_pin,xcorr_part,detailed route,0.884,0.000,0.078,8,0,
+backend_root_pin,xcorr_top,detailed route,0.077,0.000,0.085,91,0,
+signoff_xcorr_part_5,xcorr_part,whole sign-off,0.934,0.000,0.097,,0,613070
+signoff_xcorr_top_5,xcorr_top,whole sign-off,0.068,0.000,0.050,,0,722450
