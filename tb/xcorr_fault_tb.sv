@@ -519,23 +519,17 @@ module xcorr_fault_tb;
     expect_read(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after the memory tests");
   endtask
 
-  // A mark held up to the edge at which the core leaves reset must be ignored,
-  // so the first mark after ENABLE is set realigns.
-  task automatic mark_after_reset(input string what);
-    logic [31:0] status;
-    wait_reset_end();
-    time_mark = 1'b0;
-    if (in_ready) fail({what, ": in_ready high at the edge that ends the core reset"});
-    check_in_ready_returns(what);
-    expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, {what, ": STATUS after the reset"});
-    axi_write(ADDR_CTRL, 32'h1);
-    wait_cycles(4);
-
-    // a mark in a cycle without a transfer marks the next sample
+  // one-cycle mark, then a pause without transfers
+  task automatic pulse_mark();
     time_mark = 1'b1;
     @(clk_tick);
     time_mark = 1'b0;
     wait_cycles(4);
+  endtask
+
+  // 64 samples after the marks, then STATUS must show the realignment
+  task automatic expect_realign(input string what);
+    logic [31:0] status;
     in_valid = 1'b1;
     for (int cycle = 0; cycle < 64; cycle++) begin
       in_i = 16'($urandom);
@@ -545,8 +539,23 @@ module xcorr_fault_tb;
     in_valid = 1'b0;
     wait_cycles(16);
     axi_read(ADDR_STATUS, status);
-    if (!status[STATUS_REALIGN])
-      fail($sformatf("%0s: STATUS %08h, the first mark after ENABLE did not realign", what, status));
+    if (!status[STATUS_REALIGN]) fail($sformatf("%0s: STATUS %08h", what, status));
+  endtask
+
+  // A mark held up to the edge at which the core leaves reset must be ignored,
+  // so the first mark after ENABLE is set realigns.
+  task automatic mark_after_reset(input string what);
+    wait_reset_end();
+    time_mark = 1'b0;
+    if (in_ready) fail({what, ": in_ready high at the edge that ends the core reset"});
+    check_in_ready_returns(what);
+    expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, {what, ": STATUS after the reset"});
+    axi_write(ADDR_CTRL, 32'h1);
+    wait_cycles(4);
+
+    // a mark in a cycle without a transfer marks the next sample
+    pulse_mark();
+    expect_realign({what, ": the first mark after ENABLE did not realign"});
     axi_write(ADDR_CTRL, 32'h0);
   endtask
 
@@ -566,32 +575,15 @@ module xcorr_fault_tb;
   // with no sample between them, mark the same sample. The second is still
   // the first mark after enable and must realign.
   task automatic run_mark_pending();
-    logic [31:0] status;
     power_up();
     wait_reset_end();
     check_in_ready_returns("power-up");
     wait_cycles(20);
-    time_mark = 1'b1;
-    @(clk_tick);
-    time_mark = 1'b0;
-    wait_cycles(4);
+    pulse_mark();
     axi_write(ADDR_CTRL, 32'h1);
     wait_cycles(4);
-    time_mark = 1'b1;
-    @(clk_tick);
-    time_mark = 1'b0;
-    wait_cycles(4);
-    in_valid = 1'b1;
-    for (int cycle = 0; cycle < 64; cycle++) begin
-      in_i = 16'($urandom);
-      in_q = 16'($urandom);
-      @(clk_tick);
-    end
-    in_valid = 1'b0;
-    wait_cycles(16);
-    axi_read(ADDR_STATUS, status);
-    if (!status[STATUS_REALIGN])
-      fail($sformatf("STATUS %08h, a mark after ENABLE on a sample marked while disabled did not realign", status));
+    pulse_mark();
+    expect_realign("a mark after ENABLE on a sample marked while disabled did not realign");
   endtask
 
   // watchdog
