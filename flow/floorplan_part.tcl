@@ -29,10 +29,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core and die
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($aspect * $core_width / $row_height) * $row_height}]
+# core and die from the frozen outline in the settings
+foreach {size grid} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $grid - round($size / $grid)) > 1e-6} {
+    utl::error FLW 3 "frozen core size $size um is off the $grid um grid"
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set x0 $core_margin_x

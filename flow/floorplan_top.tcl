@@ -45,8 +45,9 @@ set part_master [[lindex $partitions 0] getMaster]
 set part_width [expr {[$part_master getWidth] / double($dbu)}]
 set part_height [expr {[$part_master getHeight] / double($dbu)}]
 set core_width [expr {4 * $part_width + 3 * $channel}]
-set strip_height [expr {($cell_area + $sram_area) / $strip_utilization / $core_width}]
-set strip_height [expr {max($strip_min_height, ceil($strip_height / $row_height) * $row_height)}]
+if {abs($strip_height / $row_height - round($strip_height / $row_height)) > 1e-6} {
+  utl::error FLW 31 "frozen strip height $strip_height um is off the row grid"
+}
 set core_height [expr {$strip_height + $part_height}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
@@ -128,6 +129,7 @@ puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "sram_area_um2 [format %.1f $sram_area]"
 puts $report "partition_um [format %.2f $part_width] [format %.2f $part_height]"
 puts $report "strip_height_um [format %.2f $strip_height]"
+puts $report "strip_utilization [format %.4f [expr {($cell_area + $sram_area) / $core_width / $strip_height}]]"
 puts $report "core_width_um [format %.2f $core_width]"
 puts $report "core_height_um [format %.2f $core_height]"
 puts $report "die_width_um [format %.2f $die_width]"

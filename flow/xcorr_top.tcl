@@ -16,8 +16,10 @@ proc level_libs {corner} {
 set die_margin 60.48
 set channel 40.32
 set channel_max 60.0
-set strip_min_height 302.4
-set strip_utilization 0.3
+# The strip's height is frozen at the RTL freeze: the top's cells (flops as
+# scan twins) and magnitude SRAMs at 30% of a strip as wide as the row of
+# partitions, rounded up to the row grid (the plan's Floorplan section).
+set strip_height 563.22
 set macro_halo 10.0
 set sram_gap 120.0
 set sram_lift 30.24

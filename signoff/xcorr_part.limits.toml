@@ -31,3 +31,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: 52% utilization of the frozen netlist on a 1.5:1 core,
+# 1,148.16 x 1,716.12 um with its margins
+
+[[goal]]
+figure = "die_area_um2"
+max = 1971000
