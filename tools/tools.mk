@@ -4,8 +4,8 @@ PNR = laypnr -exit
 # simulation: $(SIM) -f FILES.f --top TOP --seed N
 SIM = poppy sim
 
-# equivalence with the RTL: $(EQCHECK) LEVEL [NETLIST]
-EQCHECK = tools/eqcheck.sh
+# equivalence with the RTL: $(EQUIV) LEVEL [NETLIST]
+EQUIV = tools/eqcheck.sh
 
 # synthesis into build/LEVEL: $(call synth_level,LEVEL[,LANES])
 SYNTH_DEPENDS = tools/synth.tcl tools/tools.mk
