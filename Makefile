@@ -195,7 +195,7 @@ handoff: final-part final-top
 
 # equivalence of the placed netlist
 equivalence-part: $(PART)/4_place.v
-	$(EQCHECK) xcorr_part $<
+	$(EQUIV) xcorr_part $<
 
 # floorplan and scan targets of the placed design
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(2) \
