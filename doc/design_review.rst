@@ -33,9 +33,12 @@ pending list.
        core, and the slave hangs until ``s_axi_aresetn``.
      - high
      - While the core is in reset the slave accepts nothing and answers an
-       accepted access with SLVERR. A reset of one domain alone never touches
-       ``axi_clk``.
-     - bench runs ``reset_core``, ``reset_axi``, ``reset_both``
+       accepted access with SLVERR. The ready outputs come from flops on
+       ``axi_clk`` and rise only while the core's warning, one ``axi_clk``
+       cycle ahead of its reset, is high. A reset of one domain alone never
+       touches ``axi_clk``.
+     - bench runs ``reset_core``, ``reset_axi``, ``reset_both``,
+       ``reset_sweep``
    * - R3
      - Integrations counted from the last mark never end with 64-segment
        templates and one-second integrations.
@@ -107,7 +110,7 @@ pending list.
        request.
      - high
      - Both edges of each reset pass through flops on ``clk``; the other domain
-       ignores the bridge from one cycle before the clear.
+       ignores the bridge from two cycles before the clear.
      - bench runs ``reset_core``, ``reset_axi``, ``reset_both`` (reset in each
        cycle of a transfer)
    * - S3

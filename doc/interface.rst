@@ -312,7 +312,7 @@ Requests that meet on one resource
      - The slave is cleared and its response lost; an access that the core
        took is completed there. ``axi_clk`` runs on.
    * - ``rst_n`` during a transfer on ``in_`` or ``rpt_``
-     - ``in_ready`` and ``rpt_valid`` are low from the third edge after
+     - ``in_ready`` and ``rpt_valid`` are low from the fourth edge after
        ``rst_n`` falls; no transfer happens until the core leaves reset.
    * - AXI template, ``NCO_FREQ`` or magnitude access while the memory test
        runs
@@ -326,8 +326,8 @@ Clock and reset at the AXI ports
 
 The AXI master must run on ``axi_clk_out``, which is ``clk`` divided by two.
 Where both resets are first sampled low at the rising edge F of ``clk``,
-``axi_clk_out`` rises for the last time at or before F + 4 and then stays low.
-Where either reset is then first sampled high at edge E, it rises at E + 4 and
+``axi_clk_out`` rises for the last time at or before F + 5 and then stays low.
+Where either reset is then first sampled high at edge E, it rises at E + 5 and
 at every second edge after it. A reset of one domain alone never changes it.
 
 Partition ports

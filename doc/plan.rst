@@ -310,8 +310,8 @@ resets are asserted, so a reset of one domain alone never stops, shortens or
 shifts ``axi_clk``. The set waits one cycle after both synchronized resets are
 asserted, so the AXI slave still sees an edge with its reset asserted. Counted
 at the ports: where both resets are first sampled low at edge F, ``axi_clk``
-gives its last rising edge at or before F + 4; where either reset is then first
-sampled high at edge E, ``axi_clk`` rises at E + 4 and at every second edge
+gives its last rising edge at or before F + 5; where either reset is then first
+sampled high at edge E, ``axi_clk`` rises at E + 5 and at every second edge
 after it. In test mode the gate's test
 enable is high, so ``axi_clk`` is ``clk`` and every flop shifts on ``clk``.
 
@@ -319,12 +319,15 @@ Resets
 ======
 
 Both resets are active low and enter through synchronizers of two flops on
-``clk``, for both edges, followed by one more flop that drives the domain's
-reset, so each domain enters and leaves reset on a clock edge, three cycles
-after its input. The synchronizer's output warns the other domain one cycle
-ahead, so that neither domain acts on a request from a domain that is about to
-be cleared. In test mode both synchronizers are bypassed and ``rst_n`` drives
-the resets directly.
+``clk``, for both edges, followed by two more flops that drive the domain's
+reset, so each domain enters and leaves reset on a clock edge, four cycles
+after its input. The synchronizer's output warns the other domain two cycles
+(one ``axi_clk`` cycle) ahead, so that neither domain acts on a request from a
+domain that is about to be cleared. The AXI ready signals come from flops on
+``axi_clk`` and are raised only at an ``axi_clk`` edge at which the core's
+warning is high, so the master takes a raised ready at the latest at the edge
+at which the core enters reset. In test mode both synchronizers are bypassed
+and ``rst_n`` drives the resets directly.
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +340,10 @@ the resets directly.
      - core, both levels
      - 8 ``clk`` cycles
      - Clears all core logic. ``in_ready`` and ``rpt_valid`` are low while the
-       core domain is in reset, from the third edge after ``rst_n`` falls to
-       the third edge after it rises. The AXI ready signals are low from the
-       first ``axi_clk`` edge at or after the core enters reset until the
-       first ``axi_clk`` edge at or after it leaves; an access taken at the
-       edge in between is answered with SLVERR. An AXI access that the slave accepted
+       core domain is in reset, from the fourth edge after ``rst_n`` falls to
+       the fourth edge after it rises. No AXI access is taken while the core is
+       in reset; one taken at the edge at which it enters reset is answered
+       with SLVERR. An AXI access that the slave accepted
        and that is not finished is answered with SLVERR. Marks are ignored and
        the next enable starts unaligned.
    * - ``s_axi_aresetn``
@@ -353,12 +355,14 @@ the resets directly.
 
 Both resets must be applied together at power-up, for at least the minimum
 length with ``clk`` running, because every flop powers up at random and the
-synchronizers themselves need three edges to reach their domains; until then
+synchronizers themselves need four edges to reach their domains; until then
 neither domain's state is defined. A reset of one domain alone is defined only
 after that.
 
-The lengths cover the synchronizer and its extra flop (three cycles), the bridge's handshake (two
-``axi_clk`` cycles) and a margin. Both asserted together for the same length
+Each domain stays in reset for as long as its input is low, because both
+edges pass through the same four flops. The lengths cover the bridge's handshake
+(two ``axi_clk`` cycles) with a margin, and at power-up the four edges that
+the synchronizers need come on top. Both asserted together for the same length
 also clear the clock divider. After either reset ends, the first access is
 accepted in the first cycle that the slave raises its ready signals.
 

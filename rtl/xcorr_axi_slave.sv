@@ -63,12 +63,13 @@ module xcorr_axi_slave (
   assign core_ready = core_rst_n && core_warn_n;
   assign accept_ok = core_warn_n && axi_warn_n;
 
-  // The readies are cut as soon as the core reset warning falls, because the
-  // core can enter reset between two axi_clk edges, after the ready flop was
-  // set. This path starts on clk and has half an axi_clk cycle to the pins.
-  assign s_axi_awready = write_ready && core_warn_n;
-  assign s_axi_wready = write_ready && core_warn_n;
-  assign s_axi_arready = read_ready && core_warn_n;
+  // The readies come straight from flops on axi_clk. A ready is raised only
+  // where the core reset warning was high at that axi_clk edge, and the warning
+  // leads the core reset by a whole axi_clk cycle, so the master takes a raised
+  // ready no later than the edge at which the core enters reset.
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
+  assign s_axi_arready = read_ready;
 
   // transfers as the master sees them
   assign write_taken = s_axi_awready && s_axi_awvalid && s_axi_wvalid;

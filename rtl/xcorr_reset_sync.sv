@@ -9,13 +9,17 @@ module xcorr_reset_sync (
   logic stage1;
   logic stage2;
   logic stage3;
+  logic stage4;
 
-  // both edges pass through the two-flop synchronizer, so the domain enters and
-  // leaves reset on an edge; the extra flop lets warn_n lead the reset by a cycle
+  // Both edges pass through the two-flop synchronizer, so the domain enters and
+  // leaves reset on an edge. Two more flops let warn_n lead the reset by two
+  // clk cycles, one axi_clk cycle, so that a ready that the AXI slave raised
+  // while warn_n was high is sampled by the master before the core enters reset.
   always_ff @(posedge clk) begin
     stage1 <= reset_in_n;
     stage2 <= stage1;
     stage3 <= stage2;
+    stage4 <= stage3;
   end
 
   xcorr_reset_bypass u_warn_bypass (
@@ -27,7 +31,7 @@ module xcorr_reset_sync (
 
   xcorr_reset_bypass u_reset_bypass (
     .test_mode    (test_mode),
-    .functional_n (stage3),
+    .functional_n (stage4),
     .test_n       (reset_in_n),
     .reset_n      (reset_out_n)
   );

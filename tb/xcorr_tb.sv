@@ -156,8 +156,8 @@ module xcorr_tb;
   end
 
   // bench copy of the reset synchronizers
-  logic [2:0] core_sync = 3'b111;
-  logic [2:0] axi_sync = 3'b111;
+  logic [3:0] core_sync = 4'b1111;
+  logic [3:0] axi_sync = 4'b1111;
   bit core_in_reset;
   bit axi_in_reset;
   bit core_reset_acted;
@@ -189,14 +189,14 @@ module xcorr_tb;
 
   always @(posedge clk) begin
     edge_count = edge_count + 1;
-    core_sync = {core_sync[1:0], rst_n};
-    axi_sync = {axi_sync[1:0], s_axi_aresetn};
-    if (!core_sync[2] && !core_in_reset) core_reset_enter_edge = edge_count;
-    if (core_sync[2] && core_in_reset) core_reset_exit_edge = edge_count;
-    if (!axi_sync[2] && !axi_in_reset) axi_reset_enter_edge = edge_count;
-    if (axi_sync[2] && axi_in_reset) axi_reset_exit_edge = edge_count;
-    core_in_reset = !core_sync[2];
-    axi_in_reset = !axi_sync[2];
+    core_sync = {core_sync[2:0], rst_n};
+    axi_sync = {axi_sync[2:0], s_axi_aresetn};
+    if (!core_sync[3] && !core_in_reset) core_reset_enter_edge = edge_count;
+    if (core_sync[3] && core_in_reset) core_reset_exit_edge = edge_count;
+    if (!axi_sync[3] && !axi_in_reset) axi_reset_enter_edge = edge_count;
+    if (axi_sync[3] && axi_in_reset) axi_reset_exit_edge = edge_count;
+    core_in_reset = !core_sync[3];
+    axi_in_reset = !axi_sync[3];
     if (core_in_reset && edge_count >= core_reset_enter_edge + 2 && core_reset_enter_edge >= 3) core_reset_acted = 1;
     if (axi_in_reset && edge_count >= axi_reset_enter_edge + 2 && axi_reset_enter_edge >= 3) axi_reset_acted = 1;
     check_axi_clock_edge(core_in_reset && axi_in_reset);
@@ -217,7 +217,7 @@ module xcorr_tb;
     end
     if (test_mode) begin
       if (!axi_high) fail("axi_clk_out low in the high phase of clk in test mode");
-    end else if (edge_count > 5 && !test_mode_previous) begin
+    end else if (edge_count > 6 && !test_mode_previous) begin
       if (both_in_reset && both_reset_edges >= 3) begin
         if (axi_high) fail("axi_clk_out high while both domains are in reset");
       end else if (!both_in_reset && edges_after_both >= 0 && edges_after_both < 2) begin

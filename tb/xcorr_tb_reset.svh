@@ -77,7 +77,7 @@
       reset_pulse(1, 0);
       begin
         wait_cycles(2);
-        while (!(core_in_reset && core_sync[1])) @(clk_tick);
+        while (!(core_in_reset && core_sync[2])) @(clk_tick);
         mark_alone = 0;
       end
     join

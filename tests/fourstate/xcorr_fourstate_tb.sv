@@ -72,15 +72,15 @@ module xcorr_fourstate_tb;
   bit core_armed = 0;
   bit clock_armed = 0;
 
-  // in_ready and rpt_valid must be known from the third edge after rst_n falls,
+  // in_ready and rpt_valid must be known from the fourth edge after rst_n falls,
   // the other outputs one edge later and axi_clk_out once the divider has stopped
   always @(posedge clk) begin
     edge_count++;
     core_low_edges = rst_n === 1'b0 ? core_low_edges + 1 : 0;
     both_low_edges = (rst_n === 1'b0 && s_axi_aresetn === 1'b0) ? both_low_edges + 1 : 0;
-    if (core_low_edges >= 3) core_entered = 1;
-    if (core_low_edges >= 4) core_armed = 1;
-    if (both_low_edges >= 6) clock_armed = 1;
+    if (core_low_edges >= 4) core_entered = 1;
+    if (core_low_edges >= 5) core_armed = 1;
+    if (both_low_edges >= 7) clock_armed = 1;
   end
 
   // unknown outputs
