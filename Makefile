@@ -2,6 +2,7 @@ include tools/tools.mk
 include tests/fourstate/fourstate.mk
 include scripts/signoff_extra/checks.mk
 include scripts/signoff_extra/supply.mk
+include scripts/signoff_extra/decks.mk
 .DEFAULT_GOAL := all
 
 THREADS ?= 4
