@@ -80,12 +80,12 @@ reason = "registers are word-aligned and the interface ignores address bits 1:0"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
-# memory faults bound to the macro models, and marks around the resets and
-# the enable
+# memory faults forced on the macro models' read data, which the design's own
+# bench may not reach
 [[extra_bench]]
 top = "xcorr_fault_tb"
 files = ["tb/xcorr_fault_tb.sv"]
-plusargs = ["+test=mbist_fault", "+test=mark_reset +verilator+rand+reset+2 +verilator+seed+21", "+test=mark_pending"]
+plusargs = ["+test=mbist_fault"]
 
 [[coverage.exclude]]
 module = "xcorr_axi_slave"

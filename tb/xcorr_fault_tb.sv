@@ -85,13 +85,12 @@ module xcorr_fault_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5843_0001;
   localparam int RESET_CYCLES = 8;
-  localparam int SYNC_EDGES = 3;
+  localparam int SYNC_EDGES = 4;
   localparam int MARCH_CYCLES = 10 * 512;
   localparam int MARCH_MARGIN = 200;
   localparam int MACROS = 18;
   localparam int AXI_LIMIT = 2000;
 
-  localparam int STATUS_REALIGN = 0;
   localparam int STATUS_TEST_DONE = 4;
   localparam int STATUS_TEST_FAILED = 5;
 
@@ -367,19 +366,20 @@ module xcorr_fault_tb;
     release_resets();
   endtask
 
-  task automatic core_reset(input bit start_test);
+  // rst_n alone, with mbist_en raised while the core is in reset
+  task automatic test_reset();
     @(clk_tick);
     #(period_ns * (0.05 + 0.40 * real'($urandom % 1000) / 1000.0));
     rst_n = 1'b0;
     #(period_ns * 4);
-    mbist_en = start_test;
+    mbist_en = 1'b1;
     #(period_ns * (RESET_CYCLES - 4));
     rst_n = 1'b1;
     release_edge = edge_count;
   endtask
 
-  // The core leaves reset at the third edge after rst_n rises, so its flops
-  // act on the inputs of the fourth.
+  // The core leaves reset at the fourth edge after rst_n rises, so its flops
+  // act on the inputs of the fifth.
   task automatic wait_reset_end();
     while (edge_count < release_edge + SYNC_EDGES) @(clk_tick);
   endtask
@@ -474,7 +474,7 @@ module xcorr_fault_tb;
 
     // no fault, from rst_n alone
     clear_faults();
-    core_reset(1);
+    test_reset();
     wait_reset_end();
     expect_read(ADDR_MBIST_FAIL, 32'h0, 32'h3_ffff, "MBIST_FAIL early in the test after the core reset");
     expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS early in the test after the core reset");
@@ -487,7 +487,7 @@ module xcorr_fault_tb;
     stuck_low[MAGNITUDE + 1] = 1'b1;
     stuck_high[MAGNITUDE + 0] = 1'b1;
     expected = stuck_low | stuck_high;
-    core_reset(1);
+    test_reset();
     await_test(expected, "accumulator and magnitude faults");
     end_test(expected, "accumulator and magnitude faults");
     clear_faults();
@@ -496,7 +496,7 @@ module xcorr_fault_tb;
     // after the four elements that follow it.
     expected = '0;
     expected[4 * 3 + RING] = 1'b1;
-    core_reset(1);
+    test_reset();
     wait_reset_end();
     wait_cycles(700);
     stuck_high = expected;
@@ -508,82 +508,15 @@ module xcorr_fault_tb;
     // every macro
     every = '1;
     stuck_low = every;
-    core_reset(1);
+    test_reset();
     await_test(every, "every macro stuck at zero");
     end_test(every, "every macro stuck at zero");
     clear_faults();
 
-    core_reset(1);
+    test_reset();
     await_test('0, "no fault after every macro failed");
     end_test('0, "no fault after every macro failed");
     expect_read(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after the memory tests");
-  endtask
-
-  // one-cycle mark, then a pause without transfers
-  task automatic pulse_mark();
-    time_mark = 1'b1;
-    @(clk_tick);
-    time_mark = 1'b0;
-    wait_cycles(4);
-  endtask
-
-  // 64 samples after the marks, then STATUS must show the realignment
-  task automatic expect_realign(input string what);
-    logic [31:0] status;
-    in_valid = 1'b1;
-    for (int cycle = 0; cycle < 64; cycle++) begin
-      in_i = 16'($urandom);
-      in_q = 16'($urandom);
-      @(clk_tick);
-    end
-    in_valid = 1'b0;
-    wait_cycles(16);
-    axi_read(ADDR_STATUS, status);
-    if (!status[STATUS_REALIGN]) fail($sformatf("%0s: STATUS %08h", what, status));
-  endtask
-
-  // A mark held up to the edge at which the core leaves reset must be ignored,
-  // so the first mark after ENABLE is set realigns.
-  task automatic mark_after_reset(input string what);
-    wait_reset_end();
-    time_mark = 1'b0;
-    if (in_ready) fail({what, ": in_ready high at the edge that ends the core reset"});
-    check_in_ready_returns(what);
-    expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, {what, ": STATUS after the reset"});
-    axi_write(ADDR_CTRL, 32'h1);
-    wait_cycles(4);
-
-    // a mark in a cycle without a transfer marks the next sample
-    pulse_mark();
-    expect_realign({what, ": the first mark after ENABLE did not realign"});
-    axi_write(ADDR_CTRL, 32'h0);
-  endtask
-
-  task automatic run_mark_reset();
-    time_mark = 1'b1;
-    power_up();
-    mark_after_reset("mark held through the power-up reset");
-
-    @(clk_tick);
-    time_mark = 1'b1;
-    wait_cycles(2);
-    core_reset(0);
-    mark_after_reset("mark held through a core reset");
-  endtask
-
-  // A mark taken while ENABLE is low and a second one after ENABLE is set,
-  // with no sample between them, mark the same sample. The second is still
-  // the first mark after enable and must realign.
-  task automatic run_mark_pending();
-    power_up();
-    wait_reset_end();
-    check_in_ready_returns("power-up");
-    wait_cycles(20);
-    pulse_mark();
-    axi_write(ADDR_CTRL, 32'h1);
-    wait_cycles(4);
-    pulse_mark();
-    expect_realign("a mark after ENABLE on a sample marked while disabled did not realign");
   endtask
 
   // watchdog
@@ -626,12 +559,10 @@ module xcorr_fault_tb;
     scan_in = 8'h0;
     mbist_en = 1'b0;
     if ($value$plusargs("test=%s", test_name) == 0) test_name = "mbist_fault";
-    case (test_name)
-      "mbist_fault": run_mbist_fault();
-      "mark_reset": run_mark_reset();
-      "mark_pending": run_mark_pending();
-      default: fail($sformatf("unknown test %0s", test_name));
-    endcase
+    if (test_name == "mbist_fault")
+      run_mbist_fault();
+    else
+      fail($sformatf("unknown test %0s", test_name));
     finish_run();
   end
 

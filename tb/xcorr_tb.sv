@@ -1412,6 +1412,7 @@ module xcorr_tb;
       "reset_both": run_reset_both();
       "reset_sweep": run_reset_sweep();
       "mbist": run_mbist();
+      "mark_reset": run_mark_reset();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();

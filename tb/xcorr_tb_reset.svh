@@ -91,6 +91,33 @@
     if (status[0]) fail($sformatf("STATUS %08h: a mark held into the core reset realigned after it", status));
   endtask
 
+  // A mark without a transfer realigns at once, so the new segment can reach the
+  // partitions before the part-filled slot ahead of it is decimated. Its start
+  // slot is then one ahead of the ring's write pointer, which must not hold off
+  // ingress.
+  task automatic mark_ahead_of_ring();
+    flood = 1;
+    wait_cycles(3);
+    flood = 0;
+    wait_cycles(8);
+    mark_alone = 1;
+    wait_cycles(1);
+    mark_alone = 0;
+    for (int cycle = 1; cycle <= 100; cycle++) begin
+      @(clk_tick);
+      if (!in_ready) begin
+        fail($sformatf("in_ready low %0d cycles after a mark in a part-filled slot, with the ring almost empty", cycle));
+        break;
+      end
+    end
+
+    // the marked sample and a few more
+    flood = 1;
+    wait_cycles(8);
+    flood = 0;
+    wait_cycles(8);
+  endtask
+
   // samples offered in every cycle fill the ring, which must hold off ingress before it wraps
   task automatic ring_guard();
     int start_slot;
@@ -169,6 +196,7 @@
     expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after the core reset in mid-traffic");
 
     mark_across_reset();
+    mark_ahead_of_ring();
     ring_guard();
 
     // in a template read through the partition
@@ -356,4 +384,72 @@
       end
     end
     $display("%0d resets swept", iterations);
+  endtask
+
+  // one-cycle mark, then a pause without transfers
+  task automatic pulse_mark();
+    mark_alone = 1;
+    wait_cycles(1);
+    mark_alone = 0;
+    wait_cycles(4);
+  endtask
+
+  // 64 samples after the marks, then STATUS must show the realignment
+  task automatic expect_realign(input string what);
+    logic [31:0] status;
+    flood = 1;
+    wait_cycles(64);
+    flood = 0;
+    wait_cycles(16);
+    read_ok(ADDR_STATUS, status);
+    if (!status[0]) fail($sformatf("%0s: STATUS %08h", what, status));
+  endtask
+
+  // time_mark stays high up to the edge at which the core leaves reset
+  task automatic hold_mark_through_reset(input string what);
+    mark_alone = 1;
+    while (!(core_in_reset && core_sync[2])) @(clk_tick);
+    mark_alone = 0;
+    @(clk_tick);
+    if (in_ready) fail({what, ": in_ready high at the edge that ends the core reset"});
+  endtask
+
+  // the held mark must be ignored, so the first mark after ENABLE is set realigns
+  task automatic mark_after_reset(input string what);
+    check_in_ready_returns(what);
+    expect_read(ADDR_STATUS, 32'h0, 32'hffff_ffff, {what, ": STATUS after the reset"});
+    write_ok(ADDR_CTRL, 32'h1);
+    wait_cycles(4);
+    pulse_mark();
+    expect_realign({what, ": the first mark after ENABLE did not realign"});
+    write_ok(ADDR_CTRL, 32'h0);
+  endtask
+
+  task automatic run_mark_reset();
+    fork
+      power_up();
+      hold_mark_through_reset("mark held through the power-up reset");
+    join
+    mark_after_reset("mark held through the power-up reset");
+
+    mark_alone = 1;
+    wait_cycles(2);
+    fork
+      reset_pulse(1, 0);
+      hold_mark_through_reset("mark held through a core reset");
+    join
+    mark_after_reset("mark held through a core reset");
+
+    // A mark taken while ENABLE is low and a second one after ENABLE is set,
+    // with no sample between them, mark the same sample. The second is still
+    // the first mark after enable and must realign.
+    reset_pulse(1, 0);
+    wait_out_of_reset();
+    check_in_ready_returns("core reset before the pending mark");
+    wait_cycles(20);
+    pulse_mark();
+    write_ok(ADDR_CTRL, 32'h1);
+    wait_cycles(4);
+    pulse_mark();
+    expect_realign("a mark after ENABLE on a sample marked while disabled did not realign");
   endtask
