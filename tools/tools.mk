@@ -1,6 +1,11 @@
 # place and route: $(PNR) SCRIPT.tcl
 PNR = laypnr -exit
 
+# steps of the router's own, sourced by the layout stages
+EXTRACTION_HOOK = tools/extraction_rules.tcl
+ROUTE_REPAIR_HOOK = tools/routed_repair.tcl
+ROUTER_OPTIONS_HOOK = tools/router_options.tcl
+
 # simulation: $(SIM) -f FILES.f --top TOP --seed N
 SIM = poppy sim
 

@@ -1,0 +1,2 @@
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules -exact]
