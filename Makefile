@@ -14,15 +14,15 @@ STAMP = $(PYTHON) scripts/stamp.py
 PART := build/xcorr_part
 TOP := build/xcorr_top
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/kit.tcl flow/open.tcl
+FLOW_COMMON := flow/kit.tcl flow/open.tcl $(ROUTER_OPTIONS_HOOK)
 
 .DELETE_ON_ERROR:
 .PHONY: all test FORCE
 .PHONY: synth-part synth-top equivalence-part
 .PHONY: floorplan-part scan-part grid-part place-global-part place-part picture-part
 .PHONY: floorplan-top scan-top grid-top place-global-top place-top picture-top
-.PHONY: cts-part route-part views-part report-part gds-part final-part
-.PHONY: cts-top route-top report-top gds-top final-top picture-routed-part picture-routed-top
+.PHONY: cts-part route-part eco-part views-part report-part gds-part final-part
+.PHONY: cts-top route-top eco-top report-top gds-top final-top picture-routed-part picture-routed-top
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault
 
 all: final-part final-top
@@ -51,8 +51,12 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 synth-part: $(PART)/synth.v
 synth-top: $(TOP)/synth.v
 
+# steps of the router's own, which the stages skip where the hooks are unset
+PNR_HOOKS = EXTRACTION_HOOK=$(EXTRACTION_HOOK) ROUTE_REPAIR_HOOK=$(ROUTE_REPAIR_HOOK) \
+  ROUTER_OPTIONS_HOOK=$(ROUTER_OPTIONS_HOOK)
+
 # layout stages, each redone when the content of its inputs changes
-pnr = LEVEL=$(1) OUT=build/$(1) NETLIST=build/$(1)/synth.v SDC=constraints/$(1).sdc $(3) \
+pnr = LEVEL=$(1) OUT=build/$(1) NETLIST=build/$(1)/synth.v SDC=constraints/$(1).sdc $(PNR_HOOKS) $(3) \
   $(PNR) flow/$(2).tcl < /dev/null > build/$(1)/$(2)$(4).log 2>&1 \
   || { tail -n 30 build/$(1)/$(2)$(4).log; exit 1; }
 
@@ -103,19 +107,26 @@ build/$(1)/4_3_place.odb build/$(1)/4_place.def build/$(1)/4_place.v &: build/$(
 	$$(call pnr,$(1),place_detail,$(4))
 
 build/$(1)/5_cts.stamp: build/$(1)/4_3_place.odb FORCE
-	@$$(STAMP) $$@ $$< flow/cts.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3)
+	@$$(STAMP) $$@ $$< flow/cts.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3) $$(EXTRACTION_HOOK)
 build/$(1)/5_cts.odb: build/$(1)/5_cts.stamp
 	$$(call pnr,$(1),cts,$(4))
 
 build/$(1)/6_1_groute.stamp: build/$(1)/5_cts.odb FORCE
-	@$$(STAMP) $$@ $$< flow/groute.tcl flow/timing.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3)
+	@$$(STAMP) $$@ $$< flow/groute.tcl flow/timing.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3) \
+	  $$(EXTRACTION_HOOK)
 build/$(1)/6_1_groute.odb: build/$(1)/6_1_groute.stamp
 	$$(call pnr,$(1),groute,$(4))
 
 build/$(1)/6_2_route.stamp: build/$(1)/6_1_groute.odb FORCE
-	@$$(STAMP) $$@ $$< flow/route.tcl flow/timing.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3)
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/6_2_route.stamp
+	@$$(STAMP) $$@ $$< flow/route.tcl flow/timing.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3) \
+	  $$(EXTRACTION_HOOK) $$(ROUTE_REPAIR_HOOK)
+build/$(1)/6_2_route.odb: build/$(1)/6_2_route.stamp
 	$$(call pnr,$(1),route,$(4))
+
+build/$(1)/6_3_eco.stamp: build/$(1)/6_2_route.odb FORCE
+	@$$(STAMP) $$@ $$< flow/eco.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3) $$(EXTRACTION_HOOK)
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/6_3_eco.rpt &: build/$(1)/6_3_eco.stamp
+	$$(call pnr,$(1),eco,$(4))
 
 build/$(1)/report.stamp: build/$(1)/final.odb FORCE
 	@$$(STAMP) $$@ $$< flow/report.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3)
@@ -166,19 +177,21 @@ place-top: $(TOP)/4_place.def
 picture-top: $(TOP)/layout.png
 
 cts-part: $(PART)/5_cts.odb
-route-part: $(PART)/final.def
+route-part: $(PART)/6_2_route.odb
+eco-part: $(PART)/final.def
 views-part: $(PART_LEF) $(PART_LIBS)
 report-part: $(PART)/report.done
 gds-part: $(PART)/final.gds
 picture-routed-part: $(PART)/routed.png
-final-part: route-part report-part views-part gds-part
+final-part: eco-part report-part views-part gds-part
 
 cts-top: $(TOP)/5_cts.odb
-route-top: $(TOP)/final.def
+route-top: $(TOP)/6_2_route.odb
+eco-top: $(TOP)/final.def
 report-top: $(TOP)/report.done
 gds-top: $(TOP)/final.gds
 picture-routed-top: $(TOP)/routed.png
-final-top: route-top report-top gds-top
+final-top: eco-top report-top gds-top
 
 # hand-off views of both levels, with the SPEF of each corner; the SDCs take
 # the mode from the MODE variable of the timer's environment

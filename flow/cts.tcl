@@ -4,7 +4,9 @@ source flow/open.tcl
 
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {
+  source $::env(EXTRACTION_HOOK)
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db [ord::get_db]
@@ -22,7 +24,7 @@ foreach inst [$block getInsts] {
   lappend srams [list $inst $clock_net]
 }
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none {*}$cts_options
 
 # root buffers with their input straight inward of the clock pin: placed away
 # from it, the router runs the trunk along the die edge among the other pins,

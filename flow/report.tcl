@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics {*}$extract_options -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 
 set corner [lindex $timing_corners 0]
 write_spef $out/final_$corner.spef

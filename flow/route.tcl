@@ -4,12 +4,13 @@ source flow/open.tcl
 source flow/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -output_drc $out/6_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $out/6_route_drc.rpt {*}$route_options
 
-# last repairs on extracted wires, rerouted in place
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules -exact]
+# last repairs on extracted wires, rerouted in place, where the router has a
+# command for it
+if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTE_REPAIR_HOOK)
+}
 
 # fill without decaps, which break the kit's Metal1 spacing
 filler_placement $fill_cells
@@ -17,8 +18,6 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $out/6_antennas.rpt
 
-# outputs before any extraction, which drops the router's patches
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells $fill_cells $out/final.v
+# written before any extraction, which drops the router's patches
+write_db $out/6_2_route.odb
 exit

@@ -3,7 +3,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {
+  source $::env(EXTRACTION_HOOK)
+}
 
 # Scan shift paths get their hold repair from the functional clocks, because
 # every sign-off mode holds scan_en still and the flow has no shift scene.

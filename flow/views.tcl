@@ -10,7 +10,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics {*}$extract_options -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 
 set corner [lindex $timing_corners 0]
 write_timing_model -library_name $::env(LEVEL)_$corner $out/$::env(LEVEL)_$corner.lib
