@@ -193,19 +193,9 @@ gds-top: $(TOP)/final.gds
 picture-routed-top: $(TOP)/routed.png
 final-top: eco-top report-top gds-top
 
-# hand-off views of both levels, with the SPEF of each corner; the SDCs take
-# the mode from the MODE variable of the timer's environment
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: final-part final-top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for level in xcorr_part xcorr_top; do \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && cp build/$$level/final.v $(HANDOFF)/$$level.v \
-	  && cp constraints/$$level.sdc $(HANDOFF)/ || exit 1; \
-	  for corner in $(CORNERS); do cp build/$$level/final_$$corner.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; done; \
-	done
-	cp $(PART_LEF) $(PART_LIBS) $(HANDOFF)/
-	ls $(HANDOFF)
+# hand-off views and reports, and the figures of the integration notes
+include scripts/handoff.mk
+include scripts/integration.mk
 
 # equivalence of the placed netlist
 equivalence-part: $(PART)/4_place.v

@@ -359,6 +359,18 @@ def judge(runs, out, wires, vias, limits, label):
             net, layer, size, box = place
             handle.write(f"{100 * share:6.1f}%  {net} {layer} {size} {box} {' '.join(f'{1e3 * current:.3f}' for current in currents)}\n")
 
+    # worst piece of each net on each layer and cut layer
+    layers = {}
+    for share, (net, layer, size, box), currents in ranking:
+        pieces, worst_piece = layers.get((net, layer), (0, None))
+        layers[(net, layer)] = (pieces + 1, worst_piece or (share, size, box, currents))
+    levels = [name for metal in ORDER for name in (metal, CUTS.get(metal)) if name]
+    with open(out / "layers.txt", "w") as handle:
+        handle.write(f"net  layer  pieces  worst share of the DC limit  size  place (um)  current (mA) in {' '.join(runs)}\n")
+        for (net, layer), (pieces, (share, size, box, currents)) in sorted(
+                layers.items(), key=lambda item: (item[0][0], levels.index(item[0][1]) if item[0][1] in levels else len(levels))):
+            handle.write(f"{net} {layer} {pieces} {100 * share:.1f}% {size} {box} {' '.join(f'{1e3 * current:.3f}' for current in currents)}\n")
+
     print(f"{count} pieces, {unmatched} without a matching wire or via, {over} wires or vias over {SHARE:.0%} of the limit at peak")
     for run, (share, place) in zip(runs, worst):
         print(f"FIGURE em_{label}_{run}_worst_pct {100 * share:.1f}")
