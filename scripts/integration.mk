@@ -1,0 +1,26 @@
+PYTHON ?= python3
+OPENROAD ?= openroad
+THREADS ?= 4
+
+# figures of the integration notes, from the final build, its sign-off
+# reports and the own checks; INTEGRATION_BUILD names another build
+INTEGRATION_BUILD ?= build
+INTEGRATION_WORK ?= build/integration
+INTEGRATION_SDC ?= constraints/xcorr_top.sdc
+INTEGRATION_FIGURES = $(PYTHON) scripts/integration_figures.py --build $(INTEGRATION_BUILD) --sdc $(INTEGRATION_SDC) \
+  --timer "$(OPENROAD)" --threads $(THREADS)
+
+.PHONY: integration-figures integration-figures-fault
+
+integration-figures:
+	$(INTEGRATION_FIGURES) --work $(INTEGRATION_WORK) --out doc/integration_figures.rst
+
+# A sign-off report that is missing must stop the generator with a message
+# and leave no figures file behind.
+integration-figures-fault:
+	rm -rf $(INTEGRATION_WORK)/fault && mkdir -p $(INTEGRATION_WORK)/fault
+	! $(INTEGRATION_FIGURES) --signoff-top $(INTEGRATION_WORK)/fault/none --work $(INTEGRATION_WORK)/fault \
+	  --out $(INTEGRATION_WORK)/fault/figures.rst > $(INTEGRATION_WORK)/fault/run.log 2>&1
+	cat $(INTEGRATION_WORK)/fault/run.log
+	grep -q '^integration figures: no sign-off report of xcorr_top: ' $(INTEGRATION_WORK)/fault/run.log
+	test ! -e $(INTEGRATION_WORK)/fault/figures.rst
