@@ -67,6 +67,10 @@ set ring_spacing 6.0
 # the ring stands clear of the partitions' halo, which would cut its sides
 set ring_offset 20.0
 set tap_size 10.0
+# VDD and VSS taps of a pair 40 um apart, with 5 um from a VSS stub to the
+# cut ends of the VDD ring
+set tap_pair_offset 20.0
+set tap_clearance 5.0
 set taps_per_rail 6
 
 # scan, eight chains balanced by count and cut east to west
