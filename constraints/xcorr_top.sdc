@@ -105,10 +105,3 @@ set_max_delay -ignore_clock_latency [expr {0.5 * $period}] -from $resets
 # an asynchronous input has no hold relation to clk
 set_false_path -hold -from $resets
 
-if {$shift} {
-  # In test mode the reset bypass passes rst_n straight to the AXI slave's
-  # asynchronous clear, and through the ready flops' clear arc to the ready
-  # outputs. The tester holds rst_n still for the whole scan shift, so this
-  # path from the pin to the pins carries no transition.
-  set_false_path -from [get_ports rst_n] -to [get_ports {s_axi_awready s_axi_wready s_axi_arready}]
-}
