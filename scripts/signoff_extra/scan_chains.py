@@ -167,6 +167,18 @@ class Module:
                 self.ports[self.find(bit)] = (bit, direction)
         self.roots = {}
 
+    def source(self, net):
+        """The net ahead of any buffers that drive this one."""
+        seen = set()
+        while net in self.drivers and net not in seen:
+            seen.add(net)
+            name, _ = self.drivers[net]
+            master, _ = self.instances[name]
+            if not BUFFER.fullmatch(master) or "A" not in self.pins[name]:
+                break
+            net = self.pins[name]["A"]
+        return net
+
     def scan_flops(self):
         return sorted(name for name, (master, _) in self.instances.items() if SCAN_FLOP.fullmatch(master))
 
@@ -516,8 +528,11 @@ def main():
     for flop in kept:
         _, reason = kept_off_reason(flop)
         pins = top.pins[flop]
-        tied = pins.get("SCD") is not None and pins.get("SCD") == pins.get("D")
-        print(f"kept off the chains: {plain(flop)} ({reason}), scan input {'tied to its data input' if tied else 'not tied to its data input'}")
+        tied = pins.get("SCD") is not None and pins.get("D") is not None \
+            and top.source(pins["SCD"]) == top.source(pins["D"])
+        print(f"kept off the chains: {plain(flop)} ({reason}), scan input "
+              f"{'tied to its data input' if tied else 'not tied to its data input'}"
+              f"{', through buffers' if tied and pins['SCD'] != pins['D'] else ''}")
         if not tied:
             miss(f"the kept-off flop {plain(flop)} does not have its scan input tied to its data input")
     found = {kept_off_reason(flop)[0] for flop in top.scan_flops()} - {None}
