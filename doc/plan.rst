@@ -471,7 +471,7 @@ macro grid of their own, and
 three on the north edge and three on the south. A tap is a 10 um stub from its
 ring out to the die edge, where the chip's straps abut. VDD's ring is the outer
 one, so it is cut for 20 um where a VSS stub passes and bridged there on
-TopMetal1, 20 um wide, under the stub. Each VSS tap stands 40 um east of its
+TopMetal1, as wide as the ring, under the stub. Each VSS tap stands 40 um east of its
 VDD tap, moved along the edge where needed to keep the bridge clear of the
 vias of the TopMetal1 straps. The drop limit of 2% at 1.25
 times the peak workload is 1.6% at the workload, shared as 0.5% in the partition

@@ -108,9 +108,8 @@ foreach north {0 1} {
   }
 }
 
-# The ring's corner via, as wide as the ring, joins each end of a bridge to
-# the ring. The bridges are twice the ring's width, widened toward the die
-# edge, where TopMetal1 is free.
+# The ring's corner via joins each end of a bridge to the ring, since both
+# are as wide as the ring.
 set ring_via ""
 foreach via [[[dict get $rings VDD 0] getSWire] getWires] {
   if {[$via isVia] && [$via dx] == [[dict get $rings VDD 0] dy] && [$via dy] == [$via dx]} {
@@ -151,12 +150,10 @@ foreach north {0 1} {
   foreach via $cut {
     odb::dbSBox_destroy $via
   }
-  set bridge_y0 [expr {$north ? $y0 : $y0 - $ring_span}]
-  set bridge_y1 [expr {$north ? $y1 + $ring_span : $y1}]
   foreach {x0 x1} [lrange $pieces 1 end-1] {
     set bridge_x0 [expr {$x0 - $ring_span}]
     set bridge_x1 [expr {$x1 + $ring_span}]
-    odb::dbSBox_create $swire $topmetal1 $bridge_x0 $bridge_y0 $bridge_x1 $bridge_y1 STRIPE
+    odb::dbSBox_create $swire $topmetal1 $bridge_x0 $y0 $bridge_x1 $y1 STRIPE
     foreach via_x [list [expr {$bridge_x0 + $ring_span / 2}] [expr {$bridge_x1 - $ring_span / 2}]] {
       odb::dbSBox_create $swire $ring_via $via_x [expr {($y0 + $y1) / 2}] STRIPE
     }

@@ -838,10 +838,12 @@ def main():
     out += table(["rail", "way in to the taps"], rows, [10, 90])
     out.append("")
     rows = [["largest tap current", f"{peak:.2f} mA ({activity_name[peak_key[0]]}, {short_of[peak_key[1]]} corner)"],
-            [f"least {SUPPLY_LAYER} strap width at the landing", f"{minimum_width:.2f} um"],
-            [f"least {BRIDGE_LAYER} width of a way under another rail", f"{bridge_width:.2f} um"],
-            ["least TopVia2 cuts at each end of such a way", f"{cuts}"],
-            ["tap size", f"{tap_width:.2f} um square"]]
+            [f"least {SUPPLY_LAYER} strap width at the landing", f"{minimum_width:.2f} um"]]
+    if any(entry[1] for entry in landings):
+        rows += [[f"least {BRIDGE_LAYER} width of a way under another rail", f"{bridge_width:.2f} um"],
+                 ["least TopVia2 cuts at each end of such a way", f"{cuts}"]]
+    edge_taps = all(box[1] <= die[1] or box[3] >= die[3] for rail in RAILS for box in taps[rail])
+    rows.append(["tap width", f"{tap_width:.2f} um" + (", each reaching the die edge" if edge_taps else "")])
     for side in SIDES:
         rows.append([f"block {SUPPLY_LAYER} longer than {PARALLEL_RUN_UM:g} um beside the {side} edge",
                      f"{clearance[side]:.2f} um inside the edge" if clearance[side] is not None else "none"])
