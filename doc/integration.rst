@@ -2,13 +2,81 @@
 Integration notes
 =================
 
-``xcorr_top`` is delivered as a hard block with its GDS, abstract LEF, Liberty
-views for the slow, typical and fast corners, the final netlist, the extracted
-parasitics and the constraints of its three modes, which ``make handoff``
-gathers in ``build/handoff``. The constraints take the mode from the timer's
-``MODE`` variable (``func``, ``shift`` or ``mbist``). This page lists what the
-chip around it must provide. Port timing and register behaviour are specified
-in the interface document.
+``xcorr_top`` is delivered to chip integration as a hard block, which holds
+four copies of the hardened partition ``xcorr_part``. ``make handoff`` gathers
+the views of both levels in ``build/handoff``: the GDS, the final netlists, the
+abstract LEF, the Liberty views and extracted parasitics of the slow, typical
+and fast corners, and the constraints of each mode (``func``, ``shift`` and
+``mbist``). Port and register behaviour is specified in the interface document,
+and clocks, resets and modes in the design plan.
+
+The tables of figures in this document are generated from the final build by
+``make integration-figures``, which reads the final layouts, netlists and
+parasitics of both levels, the sign-off reports and the results of the
+project's own checks. The first line of ``doc/integration_figures.rst`` names
+the build. The generator stops without writing where an input is missing or
+belongs to another layout. The figures here are those of release 1.0, commit
+``9d13069``, made with ``make integration-figures RELEASE=1`` in the checkout
+of the release run.
+
+Status
+======
+
+.. include:: integration_figures.rst
+   :start-after: .. begin status
+   :end-before: .. end status
+
+The kit's extra DRC rules, which the whole run leaves out at this size, and a
+stricter copy of the kit's antenna deck, which credits no diode that only a
+higher metal joins, ran on the top's GDS with the partitions merged in and
+found no marker (``make drc-extra-rules``, ``make antenna-strict``). The
+project's own checks cover what the sign-off command does not measure. Their
+results on the same layouts are:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin own checks
+   :end-before: .. end own checks
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file in ``build/handoff``
+     - content
+   * - ``LEVEL.gds``
+     - the final layout, with the partitions and the kit's cells and SRAMs
+       merged in
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - the netlist that sign-off read, and a copy with the supply connections
+       of every cell, macro and partition for the chip's LVS
+   * - ``LEVEL.lef``
+     - abstract with every pin, the supply taps as VDD (``USE POWER``) and VSS
+       (``USE GROUND``) pins, and obstructions on every layer the block uses,
+       TopMetal2 over the whole die
+   * - ``LEVEL_CORNER.lib``
+     - timing model of the slow, typical and fast corners, each written in a
+       session of its own with no driving cell on the ports
+   * - ``LEVEL_CORNER.spef``
+     - parasitics of the final layout at each corner
+   * - ``LEVEL_MODE.sdc``
+     - plain constraints of ``func``, ``shift`` and ``mbist``, written from the
+       final database with every number resolved and each exception's reason
+       as a comment; each reads without warning in a fresh timer session
+   * - ``reports/``
+     - timing by mode and corner, drop maps and figures, and supply current by
+       layer with the worst pieces, of both levels and of the flat supply run
+
+The timing model times the AXI ports on ``clk``, not on ``axi_clk_out``,
+because the model cannot hold paths that a generated clock launches. The arcs
+are those of the ``clk`` edge that ``axi_clk`` passes. ``test_mode`` and
+``mbist_en`` have no arcs, since every mode holds them by case analysis. The
+model's delays already carry the 5% derates of the session that wrote it, so
+the chip's timer must not derate the block's arcs again. ``make check-views``
+compares each model with the routed layout and its parasitics at the slow and
+fast corners, port group by port group.
 
 Clocks
 ======
@@ -20,85 +88,269 @@ Clocks
      - source
      - period
    * - ``clk``
-     - chip clock, south edge, middle
+     - chip clock, pin at the middle of the south edge
      - 8.51 ns in ``func`` and ``mbist``, 40 ns in ``shift``
    * - ``axi_clk_out``
-     - generated inside the block, east edge
+     - ``clk`` divided by two inside the block, pin on the east edge
      - 17.02 ns
 
-The AXI4-Lite master must be clocked by ``axi_clk_out``. The block's AXI
-budgets (6.8 ns each way) are taken at that pin, so the master's own clock
-insertion from the pin counts against them. A master on its own divide-by-two
-of ``clk`` would be in the opposite phase after about half of all resets.
+Insertion delay
+---------------
+
+The chip's clock tree must treat the ``clk`` pin as a sink whose insertion
+delay is that of the block's registers. The port budgets on ``clk`` are counted
+from the clock edge at one reference register, which the constraints choose as
+the register nearest the mean arrival. The chip must therefore balance the
+registers that exchange data with the block to the arrival at the reference
+register, and count the skew of the port registers in its clock uncertainty.
+
+The table gives the arrival of the rising edge of ``clk`` at each group of
+clock pins, in ns after the edge at the ``clk`` pin. The arrivals are nominal,
+without the derates for on-chip variation, and use the hand-off parasitics,
+which the flow extracts with nominal RC at every corner. Sign-off extracts the
+layout with its own rules and gives later arrivals (the row for sign-off). The
+partition registers are timed with both levels linked flat.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin clock insertion
+   :end-before: .. end clock insertion
+
+The partitions' clock pins are reached well ahead of the top's registers,
+because each partition's tree lies behind its pin. The SRAMs are clocked
+ahead of the registers around them on purpose, for their large input hold
+times (design plan, section SRAMs). Neither is skew that the chip must balance.
+
+Forwarded clock
+---------------
+
+``axi_clk_out`` is ``clk`` through the clock gate of the divider and a buffer.
+It carries one pulse, as long as the high phase of ``clk``, at every second
+rising edge of ``clk``, so it is high for a quarter of its period. Its rising
+edge reaches the pin at about the time that ``clk`` reaches the block's
+registers (last rows of the table above). The AXI4-Lite master must be clocked
+from ``axi_clk_out``. The AXI budgets are taken at this pin, so the clock
+insertion from the pin to the master's registers counts against them. Which
+edges of ``clk`` the pulses follow is fixed at each reset (Resets below). A
+master clocked from a separate divide-by-two of ``clk`` would be in the
+opposite phase after about half of all resets.
+
+Ports
+=====
+
+Signal pins lie on Metal3 on the west and east edges and on Metal4 on the south
+edge, and the north edge has none. The budget of a port is the external delay
+in the constraints, the share of the cycle that the block leaves to the chip.
+For an input it is the latest arrival at the pin after the clock edge. For an
+output it is the time that the chip may take from the pin to its capturing
+register, setup included. Budgets on ``clk`` count from the edge at the
+reference register, and budgets on ``axi_clk_out`` from the edge at that pin.
+The minimum external delay is 0 ns on all ports. The resets are asynchronous,
+and only their wire from the pin to the first synchronizer flop is bounded. The
+last column gives the driving cell or the load that the constraints assume for
+the chip.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin ports
+   :end-before: .. end ports
+
+Supply
+======
+
+Taps and current
+----------------
+
+Supplies enter on TopMetal2 at six taps per rail, three on the north edge and
+three on the south, near a sixth, a half and five sixths of the die width. Each
+tap is a 10 um TopMetal2 stub from the block's supply ring to the die edge, and
+the chip's TopMetal2 straps abut it there. VDD is the outer ring and VSS the
+inner one. Each VSS stub passes the VDD ring through a 20 um gap, which a
+TopMetal1 bridge under the stub closes, and stands 40 um east of its VDD tap.
+``VDDARRAY!`` of the SRAMs is joined to VDD inside the block.
+
+The current is that of the whole block, partitions included, from the activity
+of the final netlists in the streaming window of the workload and in the memory
+test. VDD and VSS each carry the full current.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin supply current
+   :end-before: .. end supply current
+
+The current per tap comes from the flat supply run, which solves the grid of
+both levels together, fed at the twelve taps. The fast corner draws the most.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin tap current
+   :end-before: .. end tap current
+
+Landing
+-------
+
+The specification limits the current in every power wire and via to 60% of the
+technology LEF's DC limit at 1.25 times peak current, and the chip's straps
+must meet the same limit where they land. The widths in the table below carry
+the largest tap current within it.
+
+A TopMetal2 line wider than 5 um must keep 5 um from any other TopMetal2 line
+that runs beside it for more than 50 um (rule TM2.bR of the PDK). The straps of
+both rails come to the same x on each edge, so where the chip runs them side by
+side they must keep 5 um apart if either is wider than 5 um. The block's
+TopMetal2 lines that run along an edge lie at the distance given in the table
+inside the die, so chip lines outside the die keep the rule against them.
+
+Every tap reaches the die edge, so a chip strap meets it there without
+entering the block's outline.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin landing
+   :end-before: .. end landing
+
+Drop
+----
+
+The specification allows a static drop of 2% per rail at 1.25 times the
+workload's power, which is 1.6% at the workload. Because the drops of the levels
+add, the block's limits share this between the partition and the top, and
+together they take all of it. The limits therefore leave the chip no drop
+between its supply and the taps. The flat run of the final layouts leaves the
+margin in the last column.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
+
+Routing over the block
+======================
+
+The top routes signals on Metal2 to TopMetal1 and its grid on TopMetal1 and
+TopMetal2, with TopMetal2 straps across the whole die and the partitions'
+TopMetal1 over each partition. An abstract of the final layout obstructs the
+layers as below, so the chip may route over the block only in the free band.
+The chip's straps to the north taps cross that band.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin routing
+   :end-before: .. end routing
+
+Antenna
+=======
+
+Each connected input pin drives the inputs of the cells in the table, and their
+gate area is what the pin presents to the chip's antenna check.
+A diode stands only where the router's antenna repair placed one. The block's
+wiring from each pin to its cell passed the antenna check of sign-off. The
+unconnected pins are the AXI address bits 1:0, which the interface ignores.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin antenna
+   :end-before: .. end antenna
 
 Resets
 ======
 
-Both resets are active low and may be asserted and released at any time with
-respect to ``clk``. Each must be held low for at least 8 ``clk`` cycles, and
-both must be applied together at power-up, because every flop powers up at
-random and the clock divider is cleared only while both are asserted. A reset
-of one domain alone afterwards is safe in mid-traffic. ``clk`` must run during
-reset: both resets take effect three ``clk`` edges after they fall.
+Both resets are active low and asynchronous to ``clk``, and ``clk`` must run
+while they are asserted. Each passes through four flops on ``clk``, for both of
+its edges, so its domain enters and leaves reset at the fourth ``clk`` edge
+after the input changes. The other domain is warned two cycles ahead. The
+minimum length of each reset is 8 ``clk`` cycles (design plan, section Resets).
 
-Power
-=====
+At power-up both resets must be asserted together for at least the minimum
+length, because every flop powers up at random and the clock divider is cleared
+only while both are asserted. After that, a reset of one domain alone is safe in
+mid-traffic, and it does not change ``axi_clk_out``.
 
-Supplies enter on TopMetal2 at six taps per rail, three on the north edge and
-three on the south, where the chip's TopMetal2 straps are to land. The block's
-drop limit of 1.1% at the top and 0.5% in the partitions assumes those taps.
-Each tap is a 10 um square on the block's supply ring, at a sixth, a half and
-five sixths of the die width. The die is 4,834.56 x 2,400.30 um, and the taps
-stand at these centres:
+The edges below are rising edges of ``clk``, counted from the edge F that first
+samples a reset low, or the edge E that first samples it high. They follow the
+interface document (sections Requests that meet on one resource and Clock and
+reset at the AXI ports).
 
 .. list-table::
    :header-rows: 1
 
-   * - rail
-     - north edge, y
-     - south edge, y
-     - x of the three taps
-   * - VDD
-     - 2,380.82 um
-     - 19.48 um
-     - 806, 2,417 and 4,029 um
-   * - VSS
-     - 2,364.82 um
-     - 35.48 um
-     - 806, 2,417 and 4,029 um
+   * - event
+     - edge
+   * - the other domain is warned
+     - F + 1
+   * - the domain is in reset, and for ``rst_n`` ``in_ready`` and ``rpt_valid`` are low and no AXI access is taken
+     - F + 3
+   * - last rising edge of ``axi_clk_out``, where both resets are low
+     - at or before F + 5
+   * - the domain leaves reset
+     - E + 3
+   * - ``axi_clk_out`` rises again, and at every second edge after it
+     - E + 5
 
-``VDDARRAY!`` of the SRAMs is joined to VDD inside the block.
+The AXI ready outputs come straight from flops on ``axi_clk``. A ready raised
+before the core entered reset is taken by the master at the latest at the edge
+at which the core enters reset, and that access is answered with SLVERR. After
+either reset ends, the first access is accepted in the first cycle in which the
+slave raises its ready signals.
 
 Test
 ====
 
+.. include:: integration_figures.rst
+   :start-after: .. begin test
+   :end-before: .. end test
+
+Scan shift
+----------
+
+``test_mode`` is held at 1 for the whole test. With ``scan_en`` at 1, each
+``clk`` pulse shifts the eight chains from ``scan_in[k]`` to ``scan_out[k]``, at
+a period of 40 ns or more. Loading or unloading the chains takes as many pulses
+as the longest chain has flops (table above). Top-level chain *k* runs through
+the top's segment *k* and then chain *k* of ``u_part0`` to ``u_part3``, with
+a lockup latch wherever it passes between clock trees.
+
+In test mode the clock gates pass ``clk``, so ``axi_clk`` is ``clk``, and the
+reset synchronizers are bypassed, so ``rst_n`` drives the resets of both
+domains directly. ``rst_n`` must be held high and still during the shift. The
+first two flops of each synchronizer are kept off the chains and go on
+synchronizing.
+
+Scan capture
+------------
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, one ``clk`` pulse captures. No
+mode of the constraints times the capture cycle, so the capture pulse is to be
+given at the shift period of 40 ns.
+
+Memory test
+-----------
+
+``mbist_en`` must be high when the core reset ends. The test then runs March
+C- on all 18 SRAMs at once in the ``mbist`` mode's timing (``clk`` at 8.51
+ns). ``mbist_done`` rises after the number of cycles in the table above and
+stays high, with ``mbist_fail`` valid, until ``mbist_en`` falls or the core is
+reset. The register ``MBIST_FAIL`` tells which macro failed. While the test
+runs, ``in_ready`` is low, and afterwards the time base starts unaligned.
+``mbist_en`` rising at any other time starts nothing (design plan, section
+Memory test).
+
+The scan and memory-test pins are timed in ``func`` and ``mbist`` at half the
+period each way (Ports).
+
+Limitations
+===========
+
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
-   * - mode
-     - pins
-     - use
-   * - scan shift
-     - ``test_mode`` 1, ``scan_en`` 1, eight chains ``scan_in[k]`` to
-       ``scan_out[k]``
-     - every flop is a scan flop; clock gates pass ``clk`` and the reset
-       synchronizers are bypassed, so ``rst_n`` controls every reset
-   * - scan capture
-     - ``test_mode`` 1, ``scan_en`` 0
-     - one capture clock on ``clk``
-   * - memory test
-     - ``mbist_en`` 1 while ``rst_n`` is released, ``mbist_done`` and
-       ``mbist_fail``
-     - March C- on all 18 SRAMs at once in about 5,140 cycles; ``MBIST_FAIL``
-       tells which macro failed
-
-Top-level chain *k* runs through the top's own segment *k* and then chain *k* of
-``u_part0`` to ``u_part3``. The scan ports are not timed in ``func`` beyond 50%
-of the period each way.
-
-Known limitations
-=================
-
-The design is not signed off; the open items and their figures are in
-``signoff/pending`` and the run records. Figures that rest on the SRAMs'
-abstract views are estimates.
+   * - limitation
+     - reason
+   * - The block's drop limits leave the chip no share of the drop (Drop).
+     - The specification's limit is shared between the partition and the top
+       alone.
+   * - The scan capture cycle is not timed.
+     - The constraints define the modes ``func``, ``shift`` and ``mbist`` only.
+   * - The layout holds no metal fill, and metal density was not checked.
+     - Fill is left to the chip, whose density rules apply to the whole die.
+       The PDK's extra DRC rules ran on the top's GDS in a run of their own
+       (Status).
+   * - The supply currents are estimates.
+     - The SRAMs' share of the power comes from their Liberty models, and the
+       fast corner's SRAM models are at -55 C, not -40 C.
+   * - The hand-off parasitics have nominal RC at every corner.
+     - The flow's extraction rules are nominal only. Sign-off scales the
+       capacitance itself.

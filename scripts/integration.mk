@@ -7,13 +7,16 @@ THREADS ?= 4
 INTEGRATION_BUILD ?= build
 INTEGRATION_WORK ?= build/integration
 INTEGRATION_SDC ?= constraints/xcorr_top.sdc
+# the sign-off runs to report; RELEASE=1 takes those of signoff run --release
+INTEGRATION_RUNS ?= $(if $(RELEASE),--signoff-top $(INTEGRATION_BUILD)/signoff/rel_xcorr_top \
+  --signoff-part $(INTEGRATION_BUILD)/signoff/rel_xcorr_part)
 INTEGRATION_FIGURES = $(PYTHON) scripts/integration_figures.py --build $(INTEGRATION_BUILD) --sdc $(INTEGRATION_SDC) \
   --timer "$(OPENROAD)" --threads $(THREADS)
 
 .PHONY: integration-figures integration-figures-fault
 
 integration-figures:
-	$(INTEGRATION_FIGURES) --work $(INTEGRATION_WORK) --out doc/integration_figures.rst
+	$(INTEGRATION_FIGURES) $(INTEGRATION_RUNS) --work $(INTEGRATION_WORK) --out doc/integration_figures.rst
 
 # A sign-off report that is missing must stop the generator with a message
 # and leave no figures file behind.
