@@ -17,7 +17,7 @@ limits. Both runs went side by side, each with ``-j 7`` and its own ``--out``.
    * - ``xcorr_part``
      - SIGNOFF PASS, 30 checks
      - 26 min
-     - none; die area 1,970,400 um2 against at most 1,971,000
+     - none; die area 1,970,380 um2 against at most 1,971,000
    * - ``xcorr_top``
      - SIGNOFF FAIL, 30 checks passed
      - 32 min
@@ -39,6 +39,6 @@ ingress mark flop's reset. The ``control`` draw's survivor is the magnitude
 unit's ``guard[1]``.
 
 The top's other figures at this run: setup slack +0.068 ns, hold slack
-+0.050 ns, power 111.8 mW, die area 11,604,000 um2 against at most
++0.050 ns, power 111.8 mW, die area 11,604,394 um2 against at most
 11,605,000. The kit's extra DRC rules are left out at a release of over
 10,000 cells, so this run did not run them either.

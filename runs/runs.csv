@@ -28,3 +28,6 @@ backend_root_pin,xcorr_part,detailed route,0.884,0.000,0.078,8,0,
 backend_root_pin,xcorr_top,detailed route,0.077,0.000,0.085,91,0,
 signoff_xcorr_part_5,xcorr_part,whole sign-off,0.934,0.000,0.097,,0,613070
 signoff_xcorr_top_5,xcorr_top,whole sign-off,0.068,0.000,0.050,,0,722450
+signoff_xcorr_top_6,xcorr_top,whole sign-off (failed exceptions),1.083,0.000,0.092,,0,710390
+signoff_xcorr_part_7,xcorr_part,whole sign-off,0.934,0.000,0.097,,0,613075
+signoff_xcorr_top_7,xcorr_top,whole sign-off,0.675,0.000,0.083,,0,705647
