@@ -5,19 +5,23 @@ if {[info exists ::MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift mbist}} {
+if {$mode ni {func shift capture mbist}} {
   error "xcorr_part.sdc: unknown mode $mode"
 }
 set shift [expr {$mode eq "shift"}]
 
+# Scan shift and stuck-at capture both run on the tester's scan clock with
+# test_mode at 1, so that every clock gate is open. They differ in scan_en.
+set test [expr {$mode in {shift capture}}]
+
 # core clock
-set period [expr {$shift ? 40.0 : 8.51}]
+set period [expr {$test ? 40.0 : 8.51}]
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup [expr {$shift ? 1.2 : 0.256}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {$test ? 1.2 : 0.256}] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # mode pins
-foreach {port value} [list test_mode $shift scan_en $shift] {
+foreach {port value} [list test_mode $test scan_en $shift] {
   # the tester holds this pin still for the whole mode
   set_case_analysis $value [get_ports $port]
 }
@@ -42,7 +46,7 @@ set core [at_mean_arrival clk]
 # every output in one, and the partition registers both ends, so each side of
 # the boundary gets half of the period. rst_n comes from the top's reset flop
 # and is timed like any other input.
-set budget [expr {$shift ? 20.0 : 0.5 * $period}]
+set budget [expr {$test ? 20.0 : 0.5 * $period}]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$core -max $budget $inputs

@@ -5,19 +5,24 @@ if {[info exists ::MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift mbist}} {
+if {$mode ni {func shift capture mbist}} {
   error "xcorr_top.sdc: unknown mode $mode"
 }
 set shift [expr {$mode eq "shift"}]
 
+# Scan shift and stuck-at capture both run on the tester's scan clock with
+# test_mode at 1: every clock gate is open, the divider passes clk, and the
+# resets come from rst_n through the bypass. They differ in scan_en only.
+set test [expr {$mode in {shift capture}}]
+
 # core clock
-set period [expr {$shift ? 40.0 : 8.51}]
+set period [expr {$test ? 40.0 : 8.51}]
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup [expr {$shift ? 1.2 : 0.256}] [get_clocks clk]
+set_clock_uncertainty -setup [expr {$test ? 1.2 : 0.256}] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # register interface clock
-if {!$shift} {
+if {!$test} {
   set divider_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_control*u_clock_div*]
   if {[llength $divider_gate] != 1} {
     error "xcorr_top.sdc: expected one clock gate in the AXI clock divider, found [llength $divider_gate]"
@@ -41,7 +46,7 @@ if {!$shift} {
 }
 
 # mode pins
-foreach {port value} [list test_mode $shift scan_en $shift mbist_en [expr {$mode eq "mbist"}]] {
+foreach {port value} [list test_mode $test scan_en $shift mbist_en [expr {$mode eq "mbist"}]] {
   # the tester holds this pin still for the whole mode
   set_case_analysis $value [get_ports $port]
 }
@@ -74,18 +79,18 @@ proc port_budget {reference budget inputs outputs} {
 }
 
 # ingress, west edge
-port_budget $core [expr {$shift ? 20.0 : 0.65 * $period}] [get_ports {in_valid in_i* in_q*}] [get_ports in_ready]
+port_budget $core [expr {$test ? 20.0 : 0.65 * $period}] [get_ports {in_valid in_i* in_q*}] [get_ports in_ready]
 
 # time mark, west edge
-port_budget $core [expr {$shift ? 20.0 : 3.4}] [get_ports time_mark] {}
+port_budget $core [expr {$test ? 20.0 : 3.4}] [get_ports time_mark] {}
 
 # report stream, east edge
-port_budget $core [expr {$shift ? 20.0 : 3.8}] [get_ports rpt_ready] [get_ports {rpt_valid rpt_data*}]
+port_budget $core [expr {$test ? 20.0 : 3.8}] [get_ports rpt_ready] [get_ports {rpt_valid rpt_data*}]
 
 # register interface, east edge
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
-if {$shift} {
+if {$test} {
   port_budget $core 20.0 $axi_inputs $axi_outputs
 } else {
   port_budget {-clock axi_clk_out} 6.8 $axi_inputs $axi_outputs
@@ -97,11 +102,19 @@ port_budget $core [expr {0.5 * $period}] [get_ports {scan_en test_mode mbist_en 
 # resets, south edge
 set resets [get_ports {rst_n s_axi_aresetn}]
 
-# Both resets are asynchronous to clk. Each feeds a two-flop synchronizer, or
-# in test mode the reset nets themselves while the tester holds it, so only
-# the wire from the pin is bounded.
-set_max_delay -ignore_clock_latency [expr {0.5 * $period}] -from $resets
+if {$mode eq "capture"} {
+  # In capture the tester drives rst_n on the scan clock like any other input,
+  # and the bypass takes it straight to the registers' reset pins, so recovery
+  # and removal are timed from the pin, and hold into the synchronizers.
+  # s_axi_aresetn reaches nothing while test_mode is 1.
+  port_budget $core 20.0 $resets {}
+} else {
+  # Both resets are asynchronous to clk. Each feeds a synchronizer, or in
+  # shift the reset nets themselves while the tester holds rst_n released, so
+  # only the wire from the pin is bounded.
+  set_max_delay -ignore_clock_latency [expr {0.5 * $period}] -from $resets
 
-# an asynchronous input has no hold relation to clk
-set_false_path -hold -from $resets
+  # an asynchronous input has no hold relation to clk
+  set_false_path -hold -from $resets
+}
 

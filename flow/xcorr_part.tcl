@@ -92,7 +92,7 @@ set antenna_blocks {}
 # post-route ECO on extracted wires, to the closure margin of 2% of the core
 # period in setup and to a hold slack above the SDC's uncertainty. The mbist
 # mode is left out, because the partition's SDC times it exactly as func.
-set eco_modes {func shift}
+set eco_modes {func shift capture}
 set eco_setup_margin 0.17
 set eco_hold_margin 0.05
 set eco_rounds 2

@@ -117,7 +117,7 @@ set antenna_blocks {u_part0 u_part1 u_part2 u_part3}
 
 # post-route ECO on extracted wires, to the closure margin of 2% of the core
 # period in setup and to a hold slack above the SDC's uncertainty
-set eco_modes {func shift mbist}
+set eco_modes {func shift capture mbist}
 set eco_setup_margin 0.17
 set eco_hold_margin 0.05
 set eco_rounds 2

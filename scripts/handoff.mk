@@ -7,7 +7,7 @@ endif
 HANDOFF := build/handoff
 HANDOFF_LEVELS := xcorr_part xcorr_top
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_MODES := func shift mbist
+HANDOFF_MODES := func shift capture mbist
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEW_CHECK := $(CHECKS)/views
 SDC_CHECK := $(CHECKS)/sdc

@@ -32,6 +32,15 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# scan capture at the scan clock; optional until the mode is defined
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
 # outline at RTL freeze: 52% utilization of the frozen netlist on a 1.5:1 core,
 # 1,148.16 x 1,716.12 um with its margins
 

@@ -22,6 +22,12 @@ name = "mbist"
 sdc = ["constraints/xcorr_part.sdc"]
 vars = { MODE = "mbist" }
 
+# stuck-at capture at the scan clock, every clock gate open
+[[mode]]
+name = "capture"
+sdc = ["constraints/xcorr_part.sdc"]
+vars = { MODE = "capture" }
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
@@ -49,7 +55,7 @@ output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 

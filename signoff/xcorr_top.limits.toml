@@ -39,6 +39,15 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# scan capture at the scan clock; optional until the mode is defined
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
 # functional ports
 
 [[timing.port]]
@@ -72,13 +81,20 @@ modes = ["func", "mbist"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# scan shift at 25 MHz
+# scan shift and capture at 25 MHz
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+optional = true
 
 # drivers and loads, every port and mode
 

@@ -24,6 +24,12 @@ name = "mbist"
 sdc = ["constraints/xcorr_top.sdc"]
 vars = { MODE = "mbist" }
 
+# stuck-at capture at the scan clock, every clock gate open
+[[mode]]
+name = "capture"
+sdc = ["constraints/xcorr_top.sdc"]
+vars = { MODE = "capture" }
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
@@ -56,7 +62,7 @@ reason = "both resets are asynchronous board inputs, taken through two flops on 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers so that the tester controls the reset directly"
 
 [[allow]]

@@ -9,7 +9,7 @@ from pathlib import Path
 
 from netlists import Missing, pick
 
-MODES = ("func", "shift", "mbist")
+MODES = ("func", "shift", "capture", "mbist")
 CORNERS = ("slow", "fast")
 
 
