@@ -14,7 +14,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 PART := build/xcorr_part
 TOP := build/xcorr_top
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/kit.tcl flow/open.tcl $(ROUTER_OPTIONS_HOOK)
+FLOW_COMMON := flow/kit.tcl flow/open.tcl scripts/spef_corner.py $(ROUTER_OPTIONS_HOOK)
 
 .DELETE_ON_ERROR:
 .PHONY: all test FORCE

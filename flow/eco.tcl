@@ -37,10 +37,8 @@ if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {
 # Extraction rewrites the wires in plain OpenROAD and drops the router's
 # patches, so it only ever follows a write of the outputs.
 proc measure {} {
-  global out platform_dir scenes
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $out/6_3_eco.spef
-  read_spef $out/6_3_eco.spef
+  global out scenes timing_corners
+  extract_corners $out/6_3_eco $timing_corners $scenes
 
   set figures {}
   foreach {scene mode corner} $scenes {

@@ -65,3 +65,14 @@ set clock_fanout_limit 8
 # antennas and fill
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Corner RC as sign-off extracts it: the kit's extraction rules with the
+# technology LEF's cut resistances, and every capacitance scaled by 1.12 at
+# the slow corner (maximum RC) and by 0.88 at the fast one (minimum RC), with
+# resistance as extracted. These are the factors in the C_UNIT lines of
+# sign-off's own corner SPEF over its one extraction.
+set rc_scale {
+  slow_1p08V_125C 1.12
+  fast_1p32V_m40C 0.88
+  typ_1p20V_25C 1.0
+}

@@ -5,11 +5,8 @@ source flow/open.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-extract_parasitics {*}$extract_options -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-
 set corner [lindex $timing_corners 0]
-write_spef $out/final_$corner.spef
+extract_corners $out/final [list $corner]
 set report [open $out/final_$corner.rpt w]
 puts $report "wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $report "tns_ns [format %.3f [sta::total_negative_slack -max]]"

@@ -50,10 +50,8 @@ if {[llength $divided]} {
   puts "views: clocks [join $divided {, }] timed as $master at [llength $divided_inputs] inputs and [llength $divided_outputs] outputs"
 }
 
-source $platform_dir/setRC.tcl
-extract_parasitics {*}$extract_options -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-
 set corner [lindex $timing_corners 0]
+extract_corners $out/views $timing_corners
 write_timing_model -library_name $::env(LEVEL)_$corner $out/$::env(LEVEL)_$corner.lib
 if {$corner eq "slow_1p08V_125C"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(LEVEL).lef
