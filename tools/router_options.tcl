@@ -1,5 +1,4 @@
 # options that only the router's own commands take
-set extract_options {-for_timing}
 set cts_options [list -max_skew $cts_max_skew]
 set route_options [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1]]
