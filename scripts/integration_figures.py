@@ -276,6 +276,23 @@ def side_of(shape, die):
 
 # libraries
 
+def tap_reaches_edge(supply, die, rail, box):
+    """A tap's pin may stand inside the die, with a stub of its rail on the
+    supply layer from the pin to the edge: the rail's shapes that span the
+    tap's whole width must cover the lane from the pin to the edge."""
+    north = box[1] > (die[1] + die[3]) / 2
+    low, high = (box[3], die[3]) if north else (die[1], box[1])
+    spans = sorted((max(shape[1], low), min(shape[3], high)) for net, layer, *shape in supply
+                   if net == rail and layer == SUPPLY_LAYER and shape[0] <= box[0] + 1e-3 and shape[2] >= box[2] - 1e-3
+                   and shape[3] >= low and shape[1] <= high)
+    covered = low
+    for start, end in spans:
+        if start > covered + 1e-3:
+            break
+        covered = max(covered, end)
+    return covered >= high - 1e-3
+
+
 def lef_pins(paths):
     """Gate and diffusion area of every macro pin, in um2."""
     areas = {}
@@ -518,7 +535,7 @@ def main():
     worst_setup = min(flat[key] for key in flat if key[2] == "setup")
     worst_hold = min(flat[key] for key in flat if key[2] == "hold")
     rows = [
-        ["flat timing, both levels, three modes, slow and fast", f"worst setup {worst_setup:+.3f} ns, worst hold {worst_hold:+.3f} ns"],
+        ["flat timing, both levels, four modes, slow and fast", f"worst setup {worst_setup:+.3f} ns, worst hold {worst_hold:+.3f} ns"],
         ["scan shift through every chain", f"{int(figure(scan_text, 'scan_chains_passed', logs['scan']))} of 8 chains, "
                                            f"{min(chains):,} to {max(chains):,} flops"],
         ["memory test on the final netlists", f"{mbist_passed} of 18 macros pass in {mbist_cycles:,} cycles"],
@@ -842,8 +859,10 @@ def main():
     if any(entry[1] for entry in landings):
         rows += [[f"least {BRIDGE_LAYER} width of a way under another rail", f"{bridge_width:.2f} um"],
                  ["least TopVia2 cuts at each end of such a way", f"{cuts}"]]
-    edge_taps = all(box[1] <= die[1] or box[3] >= die[3] for rail in RAILS for box in taps[rail])
-    rows.append(["tap width", f"{tap_width:.2f} um" + (", each reaching the die edge" if edge_taps else "")])
+    edge_taps = sum(tap_reaches_edge(layout["supply"], die, rail, box) for rail in RAILS for box in taps[rail])
+    total_taps = sum(len(taps[rail]) for rail in RAILS)
+    contact = ", each reaching the die edge" if edge_taps == total_taps else f", {edge_taps} of {total_taps} reaching the die edge"
+    rows.append(["tap width", f"{tap_width:.2f} um{contact}"])
     for side in SIDES:
         rows.append([f"block {SUPPLY_LAYER} longer than {PARALLEL_RUN_UM:g} um beside the {side} edge",
                      f"{clearance[side]:.2f} um inside the edge" if clearance[side] is not None else "none"])
