@@ -2,6 +2,12 @@ set stage_in final
 set timing_corners [list $::env(CORNER)]
 source flow/open.tcl
 
+# the mode of the SDC that the view is written from: func, or capture for the
+# arcs that the chip's own capture timing reads
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set ::MODE $mode
+set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
+
 # The chip drives the block from its own cells, so the views carry no
 # driving cell, and the scan inputs keep their arcs for the shift mode.
 set ::TIMING_VIEW 1
@@ -51,9 +57,9 @@ if {[llength $divided]} {
 }
 
 set corner [lindex $timing_corners 0]
-extract_corners $out/views $timing_corners
-write_timing_model -library_name $::env(LEVEL)_$corner $out/$::env(LEVEL)_$corner.lib
-if {$corner eq "slow_1p08V_125C"} {
+extract_corners $out/views$suffix $timing_corners
+write_timing_model -library_name $::env(LEVEL)${suffix}_$corner $out/$::env(LEVEL)${suffix}_$corner.lib
+if {$corner eq "slow_1p08V_125C" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(LEVEL).lef
 }
 exit

@@ -55,12 +55,13 @@ def read_table(path):
 
 
 def compare(args):
+    mode = "" if args.mode == "func" else f" {args.mode}"
     failed = 0
     for corner in args.corners:
         layout = read_table(Path(args.dir) / f"{args.level}_{corner}_layout.tsv")
         view = read_table(Path(args.dir) / f"{args.level}_{corner}_view.tsv")
         if set(layout) != set(view):
-            print(f"MISS {args.level} {corner}: ports differ: {sorted(set(layout) ^ set(view))[:10]}")
+            print(f"MISS {args.level}{mode} {corner}: ports differ: {sorted(set(layout) ^ set(view))[:10]}")
             failed += 1
             continue
 
@@ -83,7 +84,7 @@ def compare(args):
                 if key not in worst or abs(difference) > abs(worst[key][0]):
                     worst[key] = (difference, port)
 
-        print(f"{args.level} at {corner}, view minus layout, largest difference by port group (ps)")
+        print(f"{args.level}{mode} at {corner}, view minus layout, largest difference by port group (ps)")
         print(f"  {'group':20} {'figure':24} {'ps':>8}  port")
         order = [name for name, _ in GROUPS.get(args.level, [])] + ["other"]
         for (group, label), (difference, port) in sorted(worst.items(), key=lambda item: (order.index(item[0][0]), LABELS.index(item[0][1]))):
@@ -93,16 +94,16 @@ def compare(args):
             print(f"  no check on either side: {figure}: {' '.join(sorted(ports))}")
         largest = max((abs(difference) for difference, _ in worst.values()), default=0.0)
         tag = re.sub(r"_.*", "", corner)
-        print(f"FIGURE views_{args.level}_{tag}_largest_difference_ps {largest:.1f}")
+        print(f"FIGURE views_{args.level}{mode.replace(' ', '_')}_{tag}_largest_difference_ps {largest:.1f}")
         for item in missing:
-            print(f"MISS {args.level} {corner}: arc on one side only: {item}")
+            print(f"MISS {args.level}{mode} {corner}: arc on one side only: {item}")
         over = [key for key, (difference, _) in worst.items() if abs(difference) > args.tolerance]
         for group, label in over:
-            print(f"MISS {args.level} {corner}: {group}, {label}, {worst[(group, label)][0]:.1f} ps")
+            print(f"MISS {args.level}{mode} {corner}: {group}, {label}, {worst[(group, label)][0]:.1f} ps")
         failed += len(over) + len(missing)
 
     verdict = "FAIL" if failed else "PASS"
-    print(f"views {args.level}: {verdict} against a tolerance of {args.tolerance:g} ps")
+    print(f"views {args.level}{mode}: {verdict} against a tolerance of {args.tolerance:g} ps")
     return 1 if failed else 0
 
 
@@ -202,6 +203,7 @@ def main():
     command.add_argument("--level", required=True)
     command.add_argument("--dir", required=True, help="folder of LEVEL_CORNER_layout.tsv and _view.tsv")
     command.add_argument("--corners", nargs="+", required=True)
+    command.add_argument("--mode", default="func", help="the mode that the views and the layout side were timed in")
     command.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
     command = commands.add_parser("abstract", help="supply pins, taps and blockages of a LEF abstract")
     command.add_argument("lef")

@@ -42,7 +42,7 @@ if {$side eq "layout"} {
 }
 
 # The clock, loads, derates, held mode pins and hold exceptions are those of
-# the block's func constraints, as the views were written, with the scan
+# the block's constraints of the view's mode, as it was written, with the scan
 # enable left free. Every port is then timed at zero delay from the clock, so
 # that each figure is the block's own.
 set file [open $::env(CONSTRAINTS)]

@@ -25,7 +25,14 @@ $(TOP)/views.stamp: $(TOP)/final.odb FORCE
 $(TOP_LEF) $(TOP_LIBS) &: $(TOP)/views.stamp $(PART_LEF) $(PART_LIBS)
 	$(foreach corner,$(CORNERS),$(call pnr,xcorr_top,views,CORNER=$(corner) $(PART_VIEWS),_$(corner)) &&) true
 
-views-top: $(TOP_LEF) $(TOP_LIBS)
+# In capture the tester drives rst_n on the scan clock and the bypass takes it
+# to the registers' reset pins, so the top also gets views of that mode, with
+# recovery and removal arcs on rst_n.
+TOP_CAPTURE_LIBS := $(foreach corner,$(CORNERS),$(TOP)/xcorr_top_capture_$(corner).lib)
+$(TOP_CAPTURE_LIBS) &: $(TOP)/views.stamp $(PART_LEF) $(PART_LIBS)
+	$(foreach corner,$(CORNERS),$(call pnr,xcorr_top,views,MODE=capture CORNER=$(corner) $(PART_VIEWS),_capture_$(corner)) &&) true
+
+views-top: $(TOP_LEF) $(TOP_LIBS) $(TOP_CAPTURE_LIBS)
 
 # netlist with supplies, and plain constraints of each mode
 define handoff_level
@@ -45,27 +52,32 @@ HANDOFF_PG := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final_pg.v)
 
 # One side of the view check: the routed netlist with its parasitics, or the
 # abstract and Liberty view in a wrapper. $(1) level, $(2) side, $(3) corner,
-# $(4) Liberty of the view side, $(5) folder.
+# $(4) Liberty of the view side, $(5) folder, $(6) mode if not func.
 view_side = LEVEL=$(1) SIDE=$(2) CORNER=$(3) NETLIST=build/$(1)/final.v SPEF=build/$(1)/final_$(3).spef \
-  LEF=build/$(1)/$(1).lef LIB=$(4) CONSTRAINTS=build/$(1)/final_func.sdc TABLE=$(5)/$(1)_$(3)_$(2).tsv $(PART_VIEWS) \
+  LEF=build/$(1)/$(1).lef LIB=$(4) CONSTRAINTS=build/$(1)/final_$(or $(6),func).sdc TABLE=$(5)/$(1)_$(3)_$(2).tsv $(PART_VIEWS) \
   $(TIMER) scripts/check_views.tcl < /dev/null > $(5)/$(1)_$(3)_$(2).log 2>&1 \
   || { tail -n 20 $(5)/$(1)_$(3)_$(2).log; exit 1; }
 
 # The abstracts' supply pins, taps and blockages, then each port's setup,
 # hold and clock to output in the timing views against the routed layout, at
 # the slow and fast corners.
-check-views: $(TOP_LEF) $(TOP_LIBS) $(PART_LEF) $(PART_LIBS) $(PART)/final_func.sdc $(TOP)/final_func.sdc
-	rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
+check-views: $(TOP_LEF) $(TOP_LIBS) $(TOP_CAPTURE_LIBS) $(PART_LEF) $(PART_LIBS) $(PART)/final_func.sdc \
+  $(TOP)/final_func.sdc $(TOP)/final_capture.sdc
+	rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)/capture
 	$(PYTHON) scripts/check_views.py abstract $(PART_LEF) --def $(PART)/final.def > $(VIEW_CHECK)/xcorr_part_abstract.txt \
 	  || { cat $(VIEW_CHECK)/xcorr_part_abstract.txt; exit 1; }
 	$(PYTHON) scripts/check_views.py abstract $(TOP_LEF) --def $(TOP)/final.def --taps $(TOP)/taps.rpt \
 	  > $(VIEW_CHECK)/xcorr_top_abstract.txt || { cat $(VIEW_CHECK)/xcorr_top_abstract.txt; exit 1; }
 	cat $(VIEW_CHECK)/xcorr_part_abstract.txt $(VIEW_CHECK)/xcorr_top_abstract.txt
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(call view_side,$(level),layout,$(corner),,$(VIEW_CHECK)) && $(call view_side,$(level),view,$(corner),build/$(level)/$(level)_$(corner).lib,$(VIEW_CHECK)) &&)) true
+	$(foreach corner,$(VIEW_CORNERS),$(call view_side,xcorr_top,layout,$(corner),,$(VIEW_CHECK)/capture,capture) \
+	  && $(call view_side,xcorr_top,view,$(corner),$(TOP)/xcorr_top_capture_$(corner).lib,$(VIEW_CHECK)/capture,capture) &&) true
 	status=0; for level in $(HANDOFF_LEVELS); do \
 	  $(PYTHON) scripts/check_views.py compare --level $$level --dir $(VIEW_CHECK) --corners $(VIEW_CORNERS) \
 	    > $(VIEW_CHECK)/$$level.txt || status=1; cat $(VIEW_CHECK)/$$level.txt; \
-	done; exit $$status
+	done; \
+	$(PYTHON) scripts/check_views.py compare --level xcorr_top --mode capture --dir $(VIEW_CHECK)/capture --corners $(VIEW_CORNERS) \
+	  > $(VIEW_CHECK)/xcorr_top_capture.txt || status=1; cat $(VIEW_CHECK)/xcorr_top_capture.txt; exit $$status
 
 # A copy of the top's abstract with VDD as a signal pin and no TopMetal2
 # blockage, and one of its slow Liberty with rpt_valid 0.1 ns late, must each
@@ -118,7 +130,7 @@ check-sdc-fault: $(TOP)/final_func.sdc $(TOP)/report.done
 # Hand-off of both levels, with the final reports of sign-off and of the own
 # supply checks. A report that is missing, or that was made from another
 # layout, fails.
-handoff: final-part final-top $(TOP_LEF) $(TOP_LIBS) $(HANDOFF_PG) $(HANDOFF_SDC) check-views check-sdc
+handoff: final-part final-top $(TOP_LEF) $(TOP_LIBS) $(TOP_CAPTURE_LIBS) $(HANDOFF_PG) $(HANDOFF_SDC) check-views check-sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/reports
 	for level in $(HANDOFF_LEVELS); do \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && cp build/$$level/final.v $(HANDOFF)/$$level.v \
@@ -133,6 +145,8 @@ handoff: final-part final-top $(TOP_LEF) $(TOP_LIBS) $(HANDOFF_PG) $(HANDOFF_SDC
 	    --layout build/$$level/final.def build/$$level/final.gds --out $(HANDOFF)/reports/$$level > /dev/null || exit 1; \
 	  cat $(VIEW_CHECK)/$${level}_abstract.txt $(VIEW_CHECK)/$$level.txt > $(HANDOFF)/reports/$$level/views.txt || exit 1; \
 	done
+	cp $(TOP_CAPTURE_LIBS) $(HANDOFF)/
+	cat $(VIEW_CHECK)/xcorr_top_capture.txt >> $(HANDOFF)/reports/xcorr_top/views.txt
 	$(PYTHON) scripts/handoff_reports.py flat --drop $(SUPPLY)/flat/drop --em $(SUPPLY)/flat/em \
 	  --drop-corner $(HANDOFF_DROP_CORNER) --layout $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.def) \
 	  --out $(HANDOFF)/reports/flat > /dev/null
