@@ -6,8 +6,8 @@ Integration notes
 four copies of the hardened partition ``xcorr_part``. ``make handoff`` gathers
 the views of both levels in ``build/handoff``: the GDS, the final netlists, the
 abstract LEF, the Liberty views and extracted parasitics of the slow, typical
-and fast corners, and the constraints of each mode (``func``, ``shift`` and
-``mbist``). Port and register behaviour is specified in the interface document,
+and fast corners, and the constraints of each mode (``func``, ``shift``,
+``capture`` and ``mbist``). Port and register behaviour is specified in the interface document,
 and clocks, resets and modes in the design plan.
 
 The tables of figures in this document are generated from the final build by
@@ -57,14 +57,20 @@ Views
        (``USE GROUND``) pins, and obstructions on every layer the block uses,
        TopMetal2 over the whole die
    * - ``LEVEL_CORNER.lib``
-     - timing model of the slow, typical and fast corners, each written in a
-       session of its own with no driving cell on the ports
+     - timing model of the slow, typical and fast corners from the ``func``
+       constraints, each written in a session of its own with no driving cell
+       on the ports
+   * - ``xcorr_top_capture_CORNER.lib``
+     - the top's timing model of each corner from the ``capture`` constraints
    * - ``LEVEL_CORNER.spef``
-     - parasitics of the final layout at each corner
+     - parasitics of the final layout at each corner: maximum RC at the slow
+       corner and minimum RC at the fast one, as sign-off extracts them
+       (Parasitics below)
    * - ``LEVEL_MODE.sdc``
-     - plain constraints of ``func``, ``shift`` and ``mbist``, written from the
-       final database with every number resolved and each exception's reason
-       as a comment; each reads without warning in a fresh timer session
+     - plain constraints of ``func``, ``shift``, ``capture`` and ``mbist``,
+       written from the final database with every number resolved and each
+       exception's reason as a comment; each reads without warning in a fresh
+       timer session
    * - ``reports/``
      - timing by mode and corner, drop maps and figures, and supply current by
        layer with the worst pieces, of both levels and of the flat supply run
@@ -75,8 +81,26 @@ are those of the ``clk`` edge that ``axi_clk`` passes. ``test_mode`` and
 ``mbist_en`` have no arcs, since every mode holds them by case analysis. The
 model's delays already carry the 5% derates of the session that wrote it, so
 the chip's timer must not derate the block's arcs again. ``make check-views``
-compares each model with the routed layout and its parasitics at the slow and
-fast corners, port group by port group.
+compares each model with the routed layout and its corner parasitics at the
+slow and fast corners, port group by port group.
+
+The ``func`` model serves ``shift`` and ``mbist`` too, since their clocks reach
+each port's register through the same cells. In ``capture`` the clock does as
+well, but ``rst_n`` is a timed input that the bypass takes to the reset pin of
+every register, where ``func`` bounds only its wire into the synchronizer. The
+``capture`` model therefore carries setup (recovery) and hold (removal) arcs
+on ``rst_n``, and the chip times its scan capture with it. ``make
+check-views`` compares it with the layout in ``capture`` as well.
+
+Parasitics
+----------
+
+Each SPEF is one extraction of the final layout with the kit's extraction rules
+and the technology LEF's via resistances, with every capacitance multiplied by
+1.12 at the slow corner and 0.88 at the fast one and the resistance as
+extracted. These are the factors of sign-off's own corner SPEF. The router's
+extraction and sign-off's differ in their capacitance: per net, the hand-off's
+is a few percent higher at the median (figures in ``runs/parasitics_1.rst``).
 
 Clocks
 ======
@@ -89,10 +113,10 @@ Clocks
      - period
    * - ``clk``
      - chip clock, pin at the middle of the south edge
-     - 8.51 ns in ``func`` and ``mbist``, 40 ns in ``shift``
+     - 8.51 ns in ``func`` and ``mbist``, 40 ns in ``shift`` and ``capture``
    * - ``axi_clk_out``
      - ``clk`` divided by two inside the block, pin on the east edge
-     - 17.02 ns
+     - 17.02 ns; in ``shift`` and ``capture`` ``clk`` itself
 
 Insertion delay
 ---------------
@@ -145,7 +169,9 @@ output it is the time that the chip may take from the pin to its capturing
 register, setup included. Budgets on ``clk`` count from the edge at the
 reference register, and budgets on ``axi_clk_out`` from the edge at that pin.
 The minimum external delay is 0 ns on all ports. The resets are asynchronous,
-and only their wire from the pin to the first synchronizer flop is bounded. The
+and only their wire from the pin to the first synchronizer flop is bounded,
+except in ``capture``, where the tester drives ``rst_n`` with a budget of
+20 ns like any other input. The
 last column gives the driving cell or the load that the constraints assume for
 the chip.
 
@@ -311,9 +337,35 @@ synchronizing.
 Scan capture
 ------------
 
-With ``test_mode`` at 1 and ``scan_en`` at 0, one ``clk`` pulse captures. No
-mode of the constraints times the capture cycle, so the capture pulse is to be
-given at the shift period of 40 ns.
+With ``test_mode`` at 1 and ``scan_en`` at 0, one ``clk`` pulse captures the
+response of the logic in every flop. The ``capture`` mode of the constraints
+times that cycle at the scan clock of 40 ns, with 1.2 ns of setup and 50 ps of
+hold uncertainty, at both levels and with both levels linked flat. It differs
+from ``shift`` in the paths that are live: between the ``clk`` and ``axi_clk``
+registers, which both take every ``clk`` edge, into and out of the SRAMs, and
+from ``rst_n`` through the reset bypass to every register's reset pin. A
+stuck-at pattern runs as follows.
+
+#. ``test_mode`` is 1 and ``mbist_en`` 0 for the whole test. ``s_axi_aresetn``
+   is not read while ``test_mode`` is 1.
+#. With ``scan_en`` at 1 and ``rst_n`` held high, as many ``clk`` pulses as the
+   longest chain has flops load the pattern and unload the response of the
+   pattern before.
+#. ``scan_en`` falls between two pulses. The Liberty views carry its setup and
+   hold arcs against ``clk``, from which the chip times that change.
+#. The inputs take the pattern's values, ``rst_n`` among them, by 20 ns after
+   the last shift edge, and one ``clk`` pulse captures. The outputs are valid
+   for the chip's strobe within their 20 ns budget before that edge.
+#. ``rst_n`` is high again, ``scan_en`` rises, and the next load begins.
+
+The cycle counts of a pattern are in the table at the top of this section.
+At-speed capture is not part of the specification, and nothing here times it.
+The chip would have to add launch and capture pulses at the functional period
+from its own clock under test control, and a mode of its constraints for them.
+With ``test_mode`` at 1 the ``axi_clk`` registers then run at the ``clk``
+period, so the paths between the two domains, which ``func`` times over a
+17.02 ns ``axi_clk`` cycle, would have to close at 8.51 ns, which the layout
+was not built for.
 
 Memory test
 -----------
@@ -342,8 +394,8 @@ Limitations
    * - The block's drop limits leave the chip no share of the drop (Drop).
      - The specification's limit is shared between the partition and the top
        alone.
-   * - The scan capture cycle is not timed.
-     - The constraints define the modes ``func``, ``shift`` and ``mbist`` only.
+   * - Capture is timed at the scan clock only (stuck-at), not at speed.
+     - At-speed capture is not part of the specification (Scan capture).
    * - The layout holds no metal fill, and metal density was not checked.
      - Fill is left to the chip, whose density rules apply to the whole die.
        The PDK's extra DRC rules ran on the top's GDS in a run of their own
@@ -351,6 +403,8 @@ Limitations
    * - The supply currents are estimates.
      - The SRAMs' share of the power comes from their Liberty models, and the
        fast corner's SRAM models are at -55 C, not -40 C.
-   * - The hand-off parasitics have nominal RC at every corner.
-     - The flow's extraction rules are nominal only. Sign-off scales the
-       capacitance itself.
+   * - The hand-off parasitics come from the router's extraction, not from
+       sign-off's.
+     - Both use the kit's rules, the LEF's via resistances and the same corner
+       factors, but the router's capacitance per net is a few percent higher
+       at the median (Parasitics).

@@ -25,7 +25,7 @@ Levels
    * - lag lanes per partition
      - parameter ``LANES``, 12 (12 to 24 allowed)
    * - modes
-     - ``func``, ``shift``, ``mbist``
+     - ``func``, ``shift``, ``capture``, ``mbist``
    * - clocks
      - ``clk`` (core), ``axi_clk`` (``clk`` divided by two),
        ``axi_clk_out`` (``axi_clk`` forwarded to a port)
@@ -299,7 +299,7 @@ Clocks
 ======
 
 ``clk`` is 117.5 MHz (8.51 ns) in ``func`` and ``mbist`` and 25 MHz (40 ns) in
-``shift``. ``axi_clk`` is ``clk`` through a clock gate (``sg13g2_slgcp_1``)
+``shift`` and ``capture``. ``axi_clk`` is ``clk`` through a clock gate (``sg13g2_slgcp_1``)
 whose enable is high in alternate cycles; the SDC creates it as a generated
 clock, divided by two, on the gate's output. It is forwarded through a buffer
 to ``axi_clk_out`` on the east edge, and the AXI port delays are taken against
@@ -313,7 +313,8 @@ at the ports: where both resets are first sampled low at edge F, ``axi_clk``
 gives its last rising edge at or before F + 5; where either reset is then first
 sampled high at edge E, ``axi_clk`` rises at E + 5 and at every second edge
 after it. In test mode the gate's test
-enable is high, so ``axi_clk`` is ``clk`` and every flop shifts on ``clk``.
+enable is high, so ``axi_clk`` is ``clk`` and every flop shifts and captures
+on ``clk``.
 
 Resets
 ======
@@ -381,6 +382,9 @@ Modes
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
      - ``clk`` 40 ns
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0
+     - ``clk`` 40 ns
    * - ``mbist``
      - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
      - ``clk`` 8.51 ns, ``axi_clk`` and ``axi_clk_out`` 17.02 ns
@@ -389,6 +393,17 @@ Every flop is a scan flop, and every clock gate is ``sg13g2_slgcp_1`` behind
 the wrapper ``xcorr_clock_gate``. Each level has eight scan chains; top-level
 chain *k* runs through the top's segment *k* and then chain *k* of ``u_part0``
 to ``u_part3``.
+
+``capture`` is stuck-at capture at the scan clock. With ``test_mode`` at 1
+every clock gate is open, the divider passes ``clk``, so the ``axi_clk``
+registers are clocked on every ``clk`` edge, and the resets of both domains
+come from ``rst_n`` through the bypass. Its checks differ from ``shift`` in
+that the functional paths are live: between the two register domains, into
+and out of the SRAMs, and from ``rst_n`` through the bypass to every
+register's reset pin (recovery and removal) and into the synchronizers. The
+tester drives ``rst_n`` in ``capture`` like any other input, within 20 ns of
+the ``clk`` edge. At-speed capture is not part of the specification, and no
+mode times it.
 
 Memory test
 -----------
