@@ -15,8 +15,8 @@ The tables of figures in this document are generated from the final build by
 parasitics of both levels, the sign-off reports and the results of the
 project's own checks. The first line of ``doc/integration_figures.rst`` names
 the build. The generator stops without writing where an input is missing or
-belongs to another layout. The figures here are those of release 1.0, commit
-``9d13069``, made with ``make integration-figures RELEASE=1`` in the checkout
+belongs to another layout. The figures here are those of release 1.1, commit
+``86d7712``, made with ``make integration-figures RELEASE=1`` in the checkout
 of the release run.
 
 Status
@@ -26,10 +26,14 @@ Status
    :start-after: .. begin status
    :end-before: .. end status
 
-The kit's extra DRC rules, which the whole run leaves out at this size, and a
-stricter copy of the kit's antenna deck, which credits no diode that only a
+A stricter copy of the kit's antenna deck, which credits no diode that only a
 higher metal joins, ran on the top's GDS with the partitions merged in and
-found no marker (``make drc-extra-rules``, ``make antenna-strict``). The
+found no marker (``make antenna-strict``). The kit's extra DRC rules, which
+the top's whole run leaves out at this size, ran on the top's GDS through
+sign-off's ``drc`` check, which takes the signed-off partitions as black boxes
+(``make drc-extra-rules``), and found no marker; each partition had them in its
+own whole run. They were not run with the partitions merged in, for the
+memory and time that takes (``runs/release_1_1.rst``). The
 project's own checks cover what the sign-off command does not measure. Their
 results on the same layouts are:
 
@@ -129,11 +133,12 @@ registers that exchange data with the block to the arrival at the reference
 register, and count the skew of the port registers in its clock uncertainty.
 
 The table gives the arrival of the rising edge of ``clk`` at each group of
-clock pins, in ns after the edge at the ``clk`` pin. The arrivals are nominal,
-without the derates for on-chip variation, and use the hand-off parasitics,
-which the flow extracts with nominal RC at every corner. Sign-off extracts the
-layout with its own rules and gives later arrivals (the row for sign-off). The
-partition registers are timed with both levels linked flat.
+clock pins, in ns after the edge at the ``clk`` pin. The arrivals are without
+the derates for on-chip variation, and use the hand-off parasitics of each
+corner (Parasitics). The row for sign-off gives the mean arrival at the top's
+registers in sign-off's own run, within 3 ps of the flow's at the slow corner
+and 23 ps at the fast one. The partition registers are timed with both levels
+linked flat.
 
 .. include:: integration_figures.rst
    :start-after: .. begin clock insertion
@@ -399,6 +404,13 @@ Limitations
    * - The layout holds no metal fill, and metal density was not checked.
      - Fill is left to the chip, whose density rules apply to the whole die.
        The PDK's extra DRC rules ran on the top's GDS in a run of their own
+       (Status).
+   * - The kit's extra DRC rules were not run with the partitions merged into
+       the top.
+     - Each level had them on its own layout, the top with the partitions as
+       signed-off black boxes. A merged run also takes in the kit's SRAM
+       cells; its main decks held 35 GB after four minutes, and had not
+       ended after an hour in an earlier trial. It was started and stopped
        (Status).
    * - The supply currents are estimates.
      - The SRAMs' share of the power comes from their Liberty models, and the

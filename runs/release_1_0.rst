@@ -183,7 +183,10 @@ Deck runs on the top's GDS
 The kit's extra DRC rules and the stricter antenna deck ran apart from the
 whole run, on the top's GDS with the partitions merged in, built from the same
 commit in another checkout whose routed DEF is identical to the release run's
-(same checksum).
+(same checksum). (Correction at release 1.1: the extra rules ran
+through sign-off's ``drc`` check, which took the signed-off partition as a
+black box, so they saw the top's own cells only; the antenna deck read the
+GDS with the partitions merged in. See ``runs/release_1_1.rst``.)
 
 .. list-table::
    :header-rows: 1
