@@ -5,7 +5,7 @@ The capture mode's first whole runs
 The ``capture`` mode (stuck-at capture at the scan clock: ``test_mode`` 1,
 ``scan_en`` 0, ``mbist_en`` 0, ``clk`` at 40 ns with 1.2 ns of setup and 50 ps
 of hold uncertainty, every port at 20 ns each way) entered both levels in
-``364fe1e``. The layouts were rebuilt with the corner parasitics of ``c28c864``
+``364fe1e``. The layouts were rebuilt with the corner parasitics of ``c28c866``
 in the same working tree, at commit ``4ca988b``, with ``make all THREADS=8``,
 and both levels then ran sign-off as their eighth whole runs, side by side
 with ``-j 7`` each and their own ``--out``. This record gives what they showed

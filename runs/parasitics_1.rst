@@ -6,7 +6,7 @@ Up to release 1.0 the report and view stages extracted each corner with the
 kit's rules as they stand, at nominal RC, and the hand-off SPEF, the timing
 views, ``make check-views`` and the insertion-delay table of the integration
 notes all used that extraction. Sign-off extracts the slow corner at maximum
-RC and the fast one at minimum RC. Since ``c28c864`` the stages extract once
+RC and the fast one at minimum RC. Since ``c28c866`` the stages extract once
 with the technology LEF's via resistances and write each corner's SPEF with
 its capacitance scaled by sign-off's factors (``flow/README.rst``, section
 Parasitics). This record compares both with sign-off's parasitics of the same
