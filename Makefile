@@ -196,6 +196,7 @@ final-top: eco-top report-top gds-top
 # hand-off views and reports, and the figures of the integration notes
 include scripts/handoff.mk
 include scripts/integration.mk
+include scripts/survey.mk
 
 # equivalence of the placed netlist
 equivalence-part: $(PART)/4_place.v
