@@ -154,13 +154,14 @@ PART_LEF := $(PART)/xcorr_part.lef
 PART_LIBS := $(foreach corner,$(CORNERS),$(PART)/xcorr_part_$(corner).lib)
 $(PART)/views.stamp: $(PART)/final.odb FORCE
 	@$(STAMP) $@ $< flow/views.tcl flow/xcorr_part.tcl $(FLOW_COMMON) constraints/xcorr_part.sdc
-$(PART_LEF) $(PART_LIBS) &: $(PART)/views.stamp
+PART_LATENCY := $(PART)/xcorr_part_slow_1p08V_125C.latency
+$(PART_LEF) $(PART_LIBS) $(PART_LATENCY) &: $(PART)/views.stamp
 	$(foreach corner,$(CORNERS),$(call pnr,xcorr_part,views,CORNER=$(corner),_$(corner)) &&) true
 
-PART_VIEWS = PART_LEF=$(PART_LEF) PART_LIB=$(PART)/xcorr_part_slow_1p08V_125C.lib
+PART_VIEWS = PART_LEF=$(PART_LEF) PART_LIB=$(PART)/xcorr_part_slow_1p08V_125C.lib PART_LATENCY=$(PART_LATENCY)
 
 $(eval $(call level_flow,xcorr_part,part,,))
-$(eval $(call level_flow,xcorr_top,top,$(PART_LEF) $(PART_LIBS),$(PART_VIEWS),$(PART_LEF),$(PART)/final.gds))
+$(eval $(call level_flow,xcorr_top,top,$(PART_LEF) $(PART_LIBS) $(PART_LATENCY),$(PART_VIEWS),$(PART_LEF),$(PART)/final.gds))
 
 floorplan-part: $(PART)/1_floorplan.odb
 scan-part: $(PART)/2_scan.odb
@@ -179,7 +180,7 @@ picture-top: $(TOP)/layout.png
 cts-part: $(PART)/5_cts.odb
 route-part: $(PART)/6_2_route.odb
 eco-part: $(PART)/final.def
-views-part: $(PART_LEF) $(PART_LIBS)
+views-part: $(PART_LEF) $(PART_LIBS) $(PART_LATENCY)
 report-part: $(PART)/report.done
 gds-part: $(PART)/final.gds
 picture-routed-part: $(PART)/routed.png

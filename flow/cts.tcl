@@ -102,9 +102,70 @@ proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc early_arrival {pin} {
+  get_property $pin arrival_min_rise
+}
+
+proc mean_early {pins} {
+  set latencies {}
+  foreach pin $pins {
+    set arrival [early_arrival $pin]
+    if {$arrival > -1e9 && $arrival < 1e9} { lappend latencies $arrival }
+  }
+  expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+
+# a buffer of its own beside a macro's clock pin, outside the halo, the
+# further ones of a chain side by side along the edge
+proc hang_buffer {inst pin_name {suffix clock_buffer} {place 0} {master ""}} {
+  global block db dbu macro_halo row_height sram_clock_buffer
+  if {$master eq ""} { set master $sram_clock_buffer }
+  set name [$inst getName]
+  lassign [center [[$inst findITerm $pin_name] getBBox]] pin_x pin_y
+  set box [$inst getBBox]
+  set offset [expr {round(($macro_halo + 2.0) * $dbu)}]
+  set shift [expr {$place * round(12.0 * $dbu)}]
+  set gaps [list [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}] \
+    [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}]]
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set location [list [expr {$pin_x + $shift}] [expr {[$box yMin] - $offset - round($row_height * $dbu)}]] }
+    1 { set location [list [expr {$pin_x + $shift}] [expr {[$box yMax] + $offset}]] }
+    2 { set location [list [expr {[$box xMin] - $offset - 20 * $dbu}] [expr {$pin_y + $shift}]] }
+    3 { set location [list [expr {[$box xMax] + $offset}] [expr {$pin_y + $shift}]] }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_$suffix]
+  set buffer_net [odb::dbNet_create $block ${name}_$suffix]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm X] connect $buffer_net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# tree nets by their distance from a target arrival, never one that another
+# hung buffer drives
+proc candidate_nets {root target} {
+  global hung_buffers sram_buffer_delay sram_candidates
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [[$driver getInst] getName] in $hung_buffers} { continue }
+    lappend candidates [list $net [expr {abs([net_arrival $net] + $sram_buffer_delay - $target)}]]
+  }
+  lmap candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$sram_candidates - 1}]] {lindex $candidate 0}
+}
+
+proc hang_from {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect $net
+  estimate_parasitics -placement
+}
+
 # Each SRAM is clocked ahead of the registers around it by a buffer of its own,
-# hung from the tree net that brings it closest to the advance.
-set sram_buffers {}
+# hung from the tree net that brings it closest to the advance at the slow
+# corner while keeping at least the minimum advance at the fast one.
+set hung_buffers {}
 set sram_registers {}
 foreach entry $srams {
   lassign $entry inst root
@@ -127,53 +188,91 @@ foreach entry $srams {
   dict set sram_registers $name $register_pins
   set target [expr {[mean_arrival $register_pins] - $sram_advance}]
 
-  # the buffer beside the clock pin, outside the halo
-  set pin_box [[$inst findITerm A_CLK] getBBox]
-  set macro_box [$inst getBBox]
-  lassign [center $pin_box] pin_x pin_y
-  set below [expr {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y}]
-  set offset [expr {round(($macro_halo + 2.0) * $dbu)}]
-  set buffer_y [expr {$below ? [$macro_box yMin] - $offset - round($row_height * $dbu) : [$macro_box yMax] + $offset}]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_clock_buffer]
-  set buffer_net [odb::dbNet_create $block ${name}_clock]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm X] connect $buffer_net
+  set buffer [hang_buffer $inst A_CLK]
   foreach pin $sram_clock_pins {
-    [$inst findITerm $pin] connect $buffer_net
+    [$inst findITerm $pin] connect [[$buffer findITerm X] getNet]
   }
-  $buffer setLocation $pin_x $buffer_y
-  $buffer setPlacementStatus PLACED
 
-  # try the closest few candidates by their own arrival, and keep the best
-  # never from another SRAM's own buffer
-  set candidates {}
-  foreach net [tree_nets $root] {
-    set driver [driver_of $net]
-    if {$driver ne "NULL" && [[$driver getInst] getName] in $sram_buffers} { continue }
-    lappend candidates [list $net [expr {abs([net_arrival $net] + $sram_buffer_delay - $target)}]]
-  }
   set best {}
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$sram_candidates - 1}]] {
-    set net [lindex $candidate 0]
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect $net
-    estimate_parasitics -placement
+  foreach net [candidate_nets $root $target] {
+    hang_from $buffer $net
     set advance [expr {[mean_arrival $register_pins] - [late_arrival [get_pins $name/A_CLK]]}]
-    if {$best eq "" || abs($advance - $sram_advance) < abs([lindex $best 1] - $sram_advance)} {
-      set best [list $net $advance]
+    set fast [expr {[mean_early $register_pins] - [early_arrival [get_pins $name/A_CLK]]}]
+    set score [list [expr {$fast < $sram_fast_advance ? $sram_fast_advance - $fast : 0.0}] \
+      [expr {abs($advance - $sram_advance)}]]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 1 0]
+        || ([lindex $score 0] == [lindex $best 1 0] && [lindex $score 1] < [lindex $best 1 1])} {
+      set best [list $net $score]
     }
   }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [lindex $best 0]
-  lappend sram_buffers [$buffer getName]
+  hang_from $buffer [lindex $best 0]
+  lappend hung_buffers [$buffer getName]
+}
+
+# The tree builder aims the top's registers at the latest register inside each
+# partition. A chain of buffers beside each partition's clock pin delays it
+# until the mean of its registers comes closest to the mean of the top's own. The chain stays short and local, so that routing does not
+# move its delay far from the estimate.
+if {[info exists ::env(PART_LATENCY)] && [llength $trunk_blocks]} {
+  set channel [open $::env(PART_LATENCY)]
+  if {![regexp {mean (\S+)} [read $channel] -> part_latency]} {
+    error "cts: no mean latency in $::env(PART_LATENCY)"
+  }
+  close $channel
+  set top_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [dict values $scan_twin]} {
+      lappend top_pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  set target [expr {[mean_arrival $top_pins] - $part_latency + $part_clock_bias}]
+  set part_clocks {}
+  foreach part $trunk_blocks {
+    set inst [$block findInst $part]
+    set iterm [$inst findITerm $clock_port_name]
+    set pin [get_pins $part/$clock_port_name]
+    set before [late_arrival $pin]
+    set count 0
+    while {$count < $part_clock_buffers && [late_arrival $pin] < $target} {
+      set short [expr {$target - [late_arrival $pin]}]
+      set net [$iterm getNet]
+      set buffer [hang_buffer $inst $clock_port_name clock_delay$count $count [lindex $part_clock_masters 0]]
+      [$buffer findITerm A] connect $net
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm X] getNet]
+
+      # the size of this step that brings the pin closest to the target
+      set best {}
+      foreach master $part_clock_masters {
+        $buffer swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set error [expr {abs([late_arrival $pin] - $target)}]
+        if {$best eq "" || $error < [lindex $best 1]} { set best [list $master $error] }
+      }
+      $buffer swapMaster [$db findMaster [lindex $best 0]]
+      estimate_parasitics -placement
+
+      # the last step stays only if it brings the pin closer to the target
+      if {[lindex $best 1] > $short} {
+        set buffer_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        estimate_parasitics -placement
+        break
+      }
+      lappend hung_buffers [$buffer getName]
+      incr count
+    }
+    dict set part_clocks $part [list $before [late_arrival $pin] $count]
+  }
 }
 
 # The tree builder fills its nets up to the kit's fanout limit. Where the SRAM
 # buffers push a net over it, they move to a twin of the net's driver placed
 # beside it, which keeps their arrival close to the tree's.
-foreach net [lsort -unique [lmap name $sram_buffers {[[$block findInst $name] findITerm A] getNet}]] {
+foreach net [lsort -unique [lmap name $hung_buffers {[[$block findInst $name] findITerm A] getNet}]] {
   if {[net_loads $net] <= $clock_fanout_limit} { continue }
   set driver [[driver_of $net] getInst]
   set parent [[$driver findITerm A] getNet]
@@ -185,26 +284,33 @@ foreach net [lsort -unique [lmap name $sram_buffers {[[$block findInst $name] fi
   $twin setLocation {*}[$driver getLocation]
   $twin setPlacementStatus PLACED
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getName] in $sram_buffers} {
+    if {[[$iterm getInst] getName] in $hung_buffers} {
       $iterm disconnect
       $iterm connect $twin_net
     }
   }
-  lappend sram_buffers [$twin getName]
+  lappend hung_buffers [$twin getName]
 }
 
-# advances with every SRAM buffer in place
+# advances with every hung buffer in place, slow and fast
 estimate_parasitics -placement
 set report [open $out/sram_clock.rpt w]
 foreach {name register_pins} $sram_registers {
   set registers [mean_arrival $register_pins]
   set arrival [late_arrival [get_pins $name/A_CLK]]
+  set fast [expr {[mean_early $register_pins] - [early_arrival [get_pins $name/A_CLK]]}]
   set net [[[$block findInst ${name}_clock_buffer] findITerm A] getNet]
-  puts $report [format "%s registers %.3f sram %.3f advance %.3f from %s (%d loads)" $name \
-    $registers $arrival [expr {$registers - $arrival}] [$net getName] [net_loads $net]]
+  puts $report [format "%s registers %.3f sram %.3f advance %.3f fast %.3f from %s (%d loads)" $name \
+    $registers $arrival [expr {$registers - $arrival}] $fast [$net getName] [net_loads $net]]
+}
+if {[info exists part_clocks]} {
+  puts $report [format "registers %.3f partition latency %.3f target %.3f" [mean_arrival $top_pins] $part_latency $target]
+  dict for {part arrivals} $part_clocks {
+    puts $report [format "%s clock before %.3f after %.3f with %d buffers" $part {*}$arrivals]
+  }
 }
 close $report
-set_dont_touch [get_cells $sram_buffers]
+set_dont_touch [get_cells $hung_buffers]
 
 # trunk nets at double width and spacing, from the clock port to the first
 # buffers and on to each block's clock pin
@@ -226,7 +332,7 @@ foreach net [lsort -unique $trunk] {
 source flow/timing.tcl
 
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 

@@ -128,7 +128,7 @@ if {[shortfall $before] ne $met} {
     global_route -start_incremental
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 
     # only new, resized and moved cells are legalized
     set locked {}

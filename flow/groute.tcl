@@ -48,7 +48,7 @@ global_route -congestion_report_file $out/6_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_options
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 check_placement -verbose

@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 # options of the router's own, where the tool has them
 set cts_options {}
 set route_options {}
+set hold_options {}
 if {[info exists ::env(ROUTER_OPTIONS_HOOK)] && $::env(ROUTER_OPTIONS_HOOK) ne ""} {
   source $::env(ROUTER_OPTIONS_HOOK)
 }

@@ -72,8 +72,11 @@ set trunk_blocks {}
 set trunk_width *2
 set trunk_spacing *2
 # SRAMs are clocked ahead of their registers for the macros' input hold, from
-# the best of a few tree nets, counting about 0.2 ns for their own buffer
+# the best of a few tree nets, counting about 0.2 ns for their own buffer. The
+# advance aims at 0.75 ns at the slow corner and keeps at least the minimum at
+# the fast one, where the macros' hold binds.
 set sram_advance 0.75
+set sram_fast_advance 0.3
 set sram_buffer_delay 0.2
 set sram_candidates 24
 

@@ -97,8 +97,17 @@ set trunk_blocks {u_part0 u_part1 u_part2 u_part3}
 set trunk_width *2
 set trunk_spacing *2
 # SRAMs are clocked ahead of their registers for the macros' input hold, from
-# the best of a few tree nets, counting about 0.2 ns for their own buffer
-set sram_advance 0.75
+# the best of a few tree nets, counting about 0.2 ns for their own buffer. The
+# advance aims at 1.2 ns at the slow corner and keeps at least the minimum at
+# the fast one, where the macros' hold binds.
+set sram_advance 1.2
+set sram_fast_advance 0.45
+# A chain of buffers on each partition's clock pin aims its registers at the
+# top's own, each of the size that comes closest. Routing adds about 0.07 ns more to the top's leaves than to the
+# short chains (flat view of a routed trial), so the chains aim that much later.
+set part_clock_masters {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+set part_clock_buffers 8
+set part_clock_bias 0.07
 set sram_buffer_delay 0.2
 set sram_candidates 24
 
