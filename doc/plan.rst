@@ -173,6 +173,14 @@ Its components are at most ``ceil(5,931,356 * 32767 / 2**22) = 46,339``, so 31,2
 segments add up to at most ``1,448,093,750 < 2**31``, and the 32-bit
 accumulator never wraps.
 
+Four multipliers form ``R`` in two cycles. ``COS[p_h]`` and ``SIN[p_h]`` are
+each split into a signed high byte and an unsigned low byte, so that
+``COS = 256 * COS_high + COS_low``. The first cycle multiplies ``S[l]`` by the
+high bytes and the second by the low bytes, and the sum of the first cycle is
+weighted by 256 and added to that of the second before the one rounding, so
+``R`` is exact. Each multiplier keeps its component of ``S[l]`` for the whole
+lag, and only its phasor byte changes.
+
 The coherent accumulator holds 1,024 complex words, ``{I[31:0], Q[31:0]}``, in
 two 512x64 SRAMs: hypotheses 0 and 1 in ``acc0`` and 2 and 3 in ``acc1``, at
 address ``{l[7:0], h[0]}``. For each lag and hypothesis, in the order lag 0 to
@@ -185,6 +193,61 @@ address ``{l[7:0], h[0]}``. For each lag and hypothesis, in the order lag 0 to
 
 A word is updated once per segment, and about 2,300 cycles pass between two
 updates of one word, so no bypass is needed.
+
+A lag takes eight cycles, two for each hypothesis, and starts only when a
+free-running count of eight cycles is at 0. Hypothesis ``h`` takes its high
+bytes in cycle ``2h`` and its low bytes in cycle ``2h + 1``. A pass of 12 lags
+therefore takes 96 cycles, and at most 103 with the wait for cycle 0, against
+the 139 to 144 cycles in which the lanes deliver the next pass. Each word is
+read in cycle ``2h + 1`` of its lag and written four cycles later, so each
+macro is accessed only in odd cycles and never read and written in one cycle.
+An assertion in the RTL fails where a read and a write of one macro fall in
+the same cycle. The macro enables are high in these cycles of a lag, where
+cycles 9 and 11 are cycles 1 and 3 of the next lag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``acc0``
+     - ``acc1``
+     - dump push
+   * - 1
+     - read ``h`` 0
+     -
+     -
+   * - 3
+     - read ``h`` 1
+     -
+     - ``h`` 0
+   * - 5
+     - write ``h`` 0
+     - read ``h`` 2
+     - ``h`` 1
+   * - 7
+     - write ``h`` 1
+     - read ``h`` 3
+     - ``h`` 2
+   * - 9
+     -
+     - write ``h`` 2
+     - ``h`` 3
+   * - 11
+     -
+     - write ``h`` 3
+     -
+
+The first segment of an integration reads no word where it does not dump. In a
+segment that dumps, the old word is pushed into a buffer of seven words in the
+order of hypotheses, so dump words leave the partition at most once every two
+cycles. A word is offered on ``dmp_data`` only once the next word has been
+pushed or no lag is being written, so that two words share the buffer at every
+push. A lag of such a segment starts only when at most three words are held or
+due in the buffer, and then reserves four. With ``dmp_ready`` high at most three
+are held or due at any start, so the dump never delays the rotation, and with
+``dmp_ready`` low the buffer never overflows. A realignment stops the lag being
+issued, empties the buffer and cancels every write and push of the lag after
+the cycle in which it arrives.
 
 Segment descriptors (partition)
 -------------------------------

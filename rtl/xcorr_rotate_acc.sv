@@ -31,13 +31,13 @@ module xcorr_rotate_acc #(
 
   localparam int LANE_BITS  = $clog2(LANES);
 
-  // nine words keep the dump at four cycles a lag with the port ready
-  localparam int DUMP_DEPTH = 9;
+  // seven words keep the dump at eight cycles a lag with the port ready
+  localparam int DUMP_DEPTH = 7;
   localparam int DUMP_BITS  = $clog2(DUMP_DEPTH);
 
-  // lag issue, one hypothesis per cycle
-  logic [1:0]           slot;
-  logic                 group_active;
+  // lag issue, two cycles a hypothesis, high phasor bytes first
+  logic [2:0]           phase;
+  logic                 busy;
   logic [LANE_BITS-1:0] lane;
   logic [8:0]           lag;
   logic                 dump_pass;
@@ -45,66 +45,73 @@ module xcorr_rotate_acc #(
   logic                 start;
   logic                 issue;
   logic                 last_lane;
-  logic [1:0]           hyp;
-  logic                 bank;
   logic                 word_read;
-  logic                 word_dump;
-  logic                 word_dump_first;
 
   assign lag       = pass_lag0 + 9'(lane);
   assign dump_pass = pass_first & pass_dump;
-  assign start     = slot == 2'd0 && pass_valid && (!dump_pass || credit_ok);
-  assign issue     = !realign && (slot == 2'd0 ? start : group_active);
+  assign start     = phase == 3'd0 && pass_valid && (!dump_pass || credit_ok);
+  assign issue     = phase == 3'd0 ? start : busy;
   assign last_lane = lane == LANE_BITS'(LANES - 1) || lag[7:0] == 8'd255;
-  assign pass_ready = issue && slot == 2'd3 && last_lane;
+  assign pass_ready = issue && phase == 3'd7 && last_lane;
+  assign word_read = !pass_first || pass_dump;
 
-  // slots 0 to 3 take h0 (acc0), h2 (acc1), h1 (acc0), h3 (acc1)
-  assign hyp  = {slot[0], slot[1]};
-  assign bank = slot[0];
+  // write side of a lag, its cycles 3 to 10
+  logic       write_busy;
+  logic [2:0] write_phase;
+  logic [7:0] write_lag;
+  logic       write_first;
+  logic       write_dump;
 
-  assign word_read       = issue && (!pass_first || pass_dump);
-  assign word_dump       = issue && dump_pass;
-  assign word_dump_first = word_dump && lag[7:0] == 8'd0 && slot == 2'd0;
+  assign write_phase = phase - 3'd3;
 
-  // slot runs freely and a lag starts only in slot 0, which keeps the
-  // reads and writes of each macro in their own cycles
+  // phase runs freely and a lag starts only in phase 0, so every read, write
+  // and dump push of a lag falls in a fixed cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot         <= 2'd0;
-      group_active <= 1'b0;
-      lane         <= '0;
+      phase      <= 3'd0;
+      busy       <= 1'b0;
+      lane       <= '0;
+      write_busy <= 1'b0;
     end else begin
-      slot <= slot + 2'd1;
+      phase <= phase + 3'd1;
       if (realign) begin
-        group_active <= 1'b0;
-        lane         <= '0;
+        busy       <= 1'b0;
+        lane       <= '0;
+        write_busy <= 1'b0;
       end else begin
-        if (slot == 2'd0) begin
-          group_active <= start;
-        end else if (slot == 2'd3) begin
-          group_active <= 1'b0;
+        if (phase == 3'd0) begin
+          busy <= start;
         end
-        if (issue && slot == 2'd3) begin
+        if (issue && phase == 3'd7) begin
           lane <= last_lane ? '0 : lane + LANE_BITS'(1);
+        end
+        if (phase == 3'd2) begin
+          write_busy <= busy;
         end
       end
     end
   end
 
-  // operand stage
-  logic               op_clk;
+  always_ff @(posedge clk) begin
+    if (phase == 3'd2) begin
+      write_lag   <= lag[7:0];
+      write_first <= pass_first;
+      write_dump  <= dump_pass;
+    end
+  end
+
+  // operands, the lane sums once a lag and a phasor byte every cycle
+  logic               sum_clk;
+  logic               byte_clk;
   logic               op_valid;
-  logic               op_bank;
-  logic [1:0]         op_slot;
-  logic [8:0]         op_addr;
-  logic               op_first;
-  logic               op_read;
-  logic               op_dump;
-  logic               op_dump_first;
+  logic               product_valid;
+  logic [2:0]         product_phase;
   logic signed [22:0] op_sum_i;
   logic signed [22:0] op_sum_q;
-  logic signed [15:0] op_cos;
-  logic signed [15:0] op_sin;
+  logic signed [8:0]  op_cos;
+  logic signed [8:0]  op_sin;
+  logic [15:0]        cos_value;
+  logic [15:0]        sin_value;
 
   // lane select, kept inside the buffer for lane codes above LANES - 1
   logic signed [22:0] lane_sum_i;
@@ -121,43 +128,47 @@ module xcorr_rotate_acc #(
     end
   end
 
-  xcorr_clock_gate u_op_gate (
+  assign cos_value = pass_phasor[32*phase[2:1]+16 +: 16];
+  assign sin_value = pass_phasor[32*phase[2:1] +: 16];
+
+  xcorr_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (sum_clk)
+  );
+
+  xcorr_clock_gate u_byte_gate (
     .clk         (clk),
     .enable      (issue),
     .test_enable (test_mode),
-    .gated_clk   (op_clk)
+    .gated_clk   (byte_clk)
   );
 
-  always_ff @(posedge op_clk) begin
-    op_bank       <= bank;
-    op_slot       <= slot;
-    op_addr       <= {lag[7:0], slot[1]};
-    op_first      <= pass_first;
-    op_read       <= word_read;
-    op_dump       <= word_dump;
-    op_dump_first <= word_dump_first;
-    op_sum_i      <= lane_sum_i;
-    op_sum_q      <= lane_sum_q;
-    op_cos        <= pass_phasor[32*hyp+16 +: 16];
-    op_sin        <= pass_phasor[32*hyp +: 16];
+  always_ff @(posedge sum_clk) begin
+    op_sum_i <= lane_sum_i;
+    op_sum_q <= lane_sum_q;
   end
 
-  // product and rounding stages
-  logic               mul_valid;
-  logic               mul_bank;
-  logic [1:0]         mul_slot;
-  logic [8:0]         mul_addr;
-  logic               mul_first;
-  logic               mul_read;
-  logic               mul_dump;
-  logic               mul_dump_first;
-  logic               add_valid;
-  logic               add_bank;
-  logic [1:0]         add_slot;
-  logic [8:0]         add_addr;
-  logic               add_first;
-  logic               add_dump;
-  logic               add_dump_first;
+  // signed high byte, then unsigned low byte
+  always_ff @(posedge byte_clk) begin
+    op_cos <= phase[0] ? {1'b0, cos_value[7:0]} : {cos_value[15], cos_value[15:8]};
+    op_sin <= phase[0] ? {1'b0, sin_value[7:0]} : {sin_value[15], sin_value[15:8]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid      <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      op_valid      <= issue;
+      product_valid <= op_valid;
+    end
+  end
+
+  // products of issue cycle t are summed or rounded in cycle t + 2
+  assign product_phase = phase - 3'd2;
+
   logic signed [17:0] rotated_i;
   logic signed [17:0] rotated_q;
 
@@ -165,44 +176,18 @@ module xcorr_rotate_acc #(
     .clk            (clk),
     .test_mode      (test_mode),
     .product_enable (op_valid),
-    .round_enable   (mul_valid),
+    .high_enable    (product_valid && !product_phase[0]),
+    .round_enable   (product_valid && product_phase[0]),
     .sum_i          (op_sum_i),
     .sum_q          (op_sum_q),
-    .cos_value      (op_cos),
-    .sin_value      (op_sin),
+    .cos_byte       (op_cos),
+    .sin_byte       (op_sin),
     .rotated_i      (rotated_i),
     .rotated_q      (rotated_q)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      op_valid  <= 1'b0;
-      mul_valid <= 1'b0;
-      add_valid <= 1'b0;
-    end else begin
-      op_valid  <= issue;
-      mul_valid <= op_valid && !realign;
-      add_valid <= mul_valid && !realign;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    mul_bank       <= op_bank;
-    mul_slot       <= op_slot;
-    mul_addr       <= op_addr;
-    mul_first      <= op_first;
-    mul_read       <= op_read;
-    mul_dump       <= op_dump;
-    mul_dump_first <= op_dump_first;
-    add_bank       <= mul_bank;
-    add_slot       <= mul_slot;
-    add_addr       <= mul_addr;
-    add_first      <= mul_first;
-    add_dump       <= mul_dump;
-    add_dump_first <= mul_dump_first;
-  end
-
-  // read data goes straight into a flop per macro
+  // read data goes straight into a flop per macro, two cycles after the
+  // issue of the high byte
   logic [1:0]       read_capture;
   logic [1:0][63:0] read_data;
 
@@ -210,7 +195,7 @@ module xcorr_rotate_acc #(
     logic        read_clk;
     logic [63:0] data;
 
-    assign read_capture[b] = mul_valid && mul_read && mul_bank == 1'(b);
+    assign read_capture[b] = product_valid && !product_phase[0] && product_phase[2] == 1'(b);
     assign read_data[b]    = data;
 
     xcorr_clock_gate u_read_gate (
@@ -225,18 +210,22 @@ module xcorr_rotate_acc #(
     end
   end
 
-  // accumulate
+  // dump push in even write phases, accumulate in odd ones
+  logic        push;
+  logic [64:0] push_word;
   logic [63:0] old_word;
   logic [31:0] new_i;
   logic [31:0] new_q;
 
-  assign old_word = add_first ? 64'd0 : read_data[add_bank];
-  assign new_i    = old_word[63:32] + 32'(rotated_i);
-  assign new_q    = old_word[31:0] + 32'(rotated_q);
+  assign push      = write_busy && write_dump && !write_phase[0];
+  assign push_word = {write_lag == 8'd0 && write_phase[2:1] == 2'd0, read_data[write_phase[2]]};
+  assign old_word  = write_first ? 64'd0 : read_data[write_phase[2]];
+  assign new_i     = old_word[63:32] + 32'(rotated_i);
+  assign new_q     = old_word[31:0] + 32'(rotated_q);
 
-  // a word is read one cycle after its issue and written three cycles
-  // after its read, so the read and the write of one cycle are on
-  // different macros
+  // a word is read in the cycle after the issue of its high byte and written
+  // four cycles later, so acc0 is read in cycles 1 and 3 of a lag and written
+  // in 5 and 7, and acc1 is read in 5 and 7 and written in 1 and 3 of the next
   logic [1:0] read_next;
   logic [1:0] write_next;
 
@@ -244,8 +233,8 @@ module xcorr_rotate_acc #(
     logic        din_clk;
     logic [63:0] din;
 
-    assign read_next[b]  = issue && word_read && bank == 1'(b);
-    assign write_next[b] = add_valid && !realign && add_bank == 1'(b);
+    assign read_next[b]  = issue && word_read && !phase[0] && phase[2] == 1'(b);
+    assign write_next[b] = write_busy && write_phase[0] && write_phase[2] == 1'(b);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -261,9 +250,9 @@ module xcorr_rotate_acc #(
 
     always_ff @(posedge clk) begin
       if (read_next[b]) begin
-        acc_addr[b] <= {lag[7:0], slot[1]};
+        acc_addr[b] <= {lag[7:0], phase[1]};
       end else if (write_next[b]) begin
-        acc_addr[b] <= add_addr;
+        acc_addr[b] <= {write_lag, write_phase[1]};
       end
     end
 
@@ -279,49 +268,14 @@ module xcorr_rotate_acc #(
     end
 
     assign acc_din[b] = din;
-  end
 
-  // dump words arrive h0, h2, h1, h3, so h2 waits for h1
-  logic        stash_clk;
-  logic        stash_load;
-  logic [63:0] stash;
-  logic [1:0]  push_count;
-  logic [64:0] push_first_word;
-  logic [64:0] push_second_word;
-
-  assign stash_load = add_valid && add_dump && add_slot == 2'd1;
-
-  xcorr_clock_gate u_stash_gate (
-    .clk         (clk),
-    .enable      (stash_load),
-    .test_enable (test_mode),
-    .gated_clk   (stash_clk)
-  );
-
-  always_ff @(posedge stash_clk) begin
-    stash <= read_data[add_bank];
-  end
-
-  always_comb begin
-    push_count       = 2'd0;
-    push_first_word  = {add_dump_first, read_data[add_bank]};
-    push_second_word = {1'b0, read_data[add_bank]};
-    if (add_valid && add_dump && !realign) begin
-      case (add_slot)
-        2'd0:    push_count = 2'd1;
-        2'd2:    push_count = 2'd1;
-        2'd3:    push_count = 2'd2;
-        default: push_count = 2'd0;
-      endcase
-    end
-    if (add_slot == 2'd3) begin
-      push_first_word = {1'b0, stash};
-    end
+    // on the requests rather than the enables, which hold random values
+    // until the reset has passed its synchronizer
+    one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_next[b] && write_next[b]));
   end
 
   // dump buffer
   logic [DUMP_BITS-1:0] write_pointer;
-  logic [DUMP_BITS-1:0] write_pointer_next;
   logic [DUMP_BITS-1:0] read_pointer;
   logic [DUMP_BITS:0]   fill;
   logic [DUMP_BITS:0]   reserved;
@@ -332,28 +286,24 @@ module xcorr_rotate_acc #(
     return pointer == DUMP_BITS'(DUMP_DEPTH - 1) ? '0 : pointer + DUMP_BITS'(1);
   endfunction
 
-  assign write_pointer_next = advance(write_pointer);
-  assign pop                = fill != '0 && (!dmp_valid || dmp_ready);
-  assign credit_ok          = reserved <= (DUMP_BITS+1)'(DUMP_DEPTH - 4);
+  // a word leaves only once the next one is in or the write side is idle, so
+  // two words share the buffer at every push and a stray entry write shows
+  assign pop       = fill != '0 && (!dmp_valid || dmp_ready) && (fill > (DUMP_BITS+1)'(1) || !write_busy);
+  assign credit_ok = reserved <= (DUMP_BITS+1)'(DUMP_DEPTH - 4);
 
   for (genvar e = 0; e < DUMP_DEPTH; e++) begin : g_entry
     logic        entry_clk;
-    logic        write_first;
-    logic        write_second;
     logic [64:0] word;
-
-    assign write_first  = push_count != 2'd0 && write_pointer == DUMP_BITS'(e);
-    assign write_second = push_count == 2'd2 && write_pointer_next == DUMP_BITS'(e);
 
     xcorr_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write_first || write_second),
+      .enable      (push && write_pointer == DUMP_BITS'(e)),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= write_first ? push_first_word : push_second_word;
+      word <= push_word;
     end
 
     assign entry[e] = word;
@@ -371,16 +321,14 @@ module xcorr_rotate_acc #(
       fill          <= '0;
       reserved      <= '0;
     end else begin
-      if (push_count == 2'd1) begin
-        write_pointer <= write_pointer_next;
-      end else if (push_count == 2'd2) begin
-        write_pointer <= advance(write_pointer_next);
+      if (push) begin
+        write_pointer <= advance(write_pointer);
       end
       if (pop) begin
         read_pointer <= advance(read_pointer);
       end
-      fill     <= fill + (DUMP_BITS+1)'(push_count) - (DUMP_BITS+1)'(pop);
-      reserved <= reserved + (issue && slot == 2'd0 && dump_pass ? (DUMP_BITS+1)'(4) : '0)
+      fill     <= fill + (DUMP_BITS+1)'(push) - (DUMP_BITS+1)'(pop);
+      reserved <= reserved + (start && dump_pass ? (DUMP_BITS+1)'(4) : '0)
                 - (DUMP_BITS+1)'(pop);
     end
   end
@@ -418,7 +366,7 @@ module xcorr_rotate_acc #(
     end else if (realign) begin
       dmp_valid <= 1'b0;
     end else if (!dmp_valid || dmp_ready) begin
-      dmp_valid <= fill != '0;
+      dmp_valid <= pop;
       if (pop) begin
         dmp_first <= head[64];
       end
