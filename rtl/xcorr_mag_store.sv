@@ -1,6 +1,7 @@
 module xcorr_mag_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         mbist_active,
 
   input  logic [3:0]   write_valid,
@@ -103,6 +104,8 @@ module xcorr_mag_store (
     logic        grant_high;
     logic        grant_search;
     logic        grant_register;
+    logic        grant_write;
+    logic        grant_any;
 
     logic        men;
     logic        wen;
@@ -114,6 +117,10 @@ module xcorr_mag_store (
     logic        register_issued;
     logic        search_read;
     logic        register_read;
+    logic        address_clk;
+    logic        data_clk;
+    logic        read_clk;
+    logic [31:0] word;
 
     // dump writes first, register reads second, search reads last
     assign blocked = mbist_active || test_en;
@@ -125,6 +132,8 @@ module xcorr_mag_store (
     assign grant_high = write_high && !write_low;
     assign grant_search = search_here && !write_low && !write_high && !register_here;
     assign grant_register = register_here && !write_low && !write_high;
+    assign grant_write = grant_low || grant_high;
+    assign grant_any = grant_write || grant_search || grant_register;
 
     assign write_grant[2*s] = grant_low;
     assign write_grant[2*s+1] = grant_high;
@@ -143,8 +152,8 @@ module xcorr_mag_store (
         search_return[s] <= 1'b0;
         register_return[s] <= 1'b0;
       end else begin
-        men <= grant_low || grant_high || grant_search || grant_register;
-        wen <= grant_low || grant_high;
+        men <= grant_any;
+        wen <= grant_write;
         ren <= grant_search || grant_register;
         search_issued <= grant_search;
         register_issued <= grant_register;
@@ -155,18 +164,35 @@ module xcorr_mag_store (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // address on every grant, data on write grants
+    xcorr_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (grant_any),
+      .test_enable (test_mode),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       if (grant_low) begin
         addr <= {1'b0, write_lag[16*s +: 8]};
-        din <= write_data[64*s +: 32];
       end else if (grant_high) begin
         addr <= {1'b1, write_lag[16*s+8 +: 8]};
-        din <= write_data[64*s+32 +: 32];
       end else if (grant_search) begin
         addr <= {search_carrier[0], search_lag};
-      end else if (grant_register) begin
+      end else begin
         addr <= register_addr[8:0];
       end
+    end
+
+    xcorr_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (grant_write),
+      .test_enable (test_mode),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      din <= grant_low ? write_data[64*s +: 32] : write_data[64*s+32 +: 32];
     end
 
     xcorr_sram_512x32 u_sram (
@@ -188,11 +214,18 @@ module xcorr_mag_store (
     );
 
     // read data goes straight into a flop
-    always_ff @(posedge clk) begin
-      if (search_read || register_read) begin
-        read_word[s] <= dout;
-      end
+    xcorr_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (search_read || register_read),
+      .test_enable (test_mode),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      word <= dout;
     end
+
+    assign read_word[s] = word;
 
     xcorr_bist_check #(
       .WIDTH (32)
@@ -219,10 +252,17 @@ module xcorr_mag_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|register_return) begin
-      mag_rd_data <= register_return[1] ? read_word[1] : read_word[0];
-    end
+  logic register_clk;
+
+  xcorr_clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (|register_return),
+    .test_enable (test_mode),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
+    mag_rd_data <= register_return[1] ? read_word[1] : read_word[0];
   end
 
 endmodule

@@ -2,6 +2,7 @@ module xcorr_magnitude (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        check_n,
+  input  logic        test_mode,
 
   input  logic        realign,
   input  logic        invalidate,
@@ -38,14 +39,18 @@ module xcorr_magnitude (
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
+  logic        queue_push;
   logic        queue_pop;
   logic        head_ok;
 
   logic        word;
   logic        start;
+  logic        accept;
 
   assign word = dmp_valid && guard == 5'd0;
   assign start = word && dmp_first;
+  assign accept = start ? head_ok : word && taking;
+  assign queue_push = push && queue_count != 3'd4;
   assign queue_pop = start && queue_count != 3'd0;
   assign head_ok = queue_count != 3'd0 && queue_ok[queue_head];
 
@@ -64,21 +69,33 @@ module xcorr_magnitude (
       if (invalidate) begin
         queue_ok <= 4'd0;
       end
-      if (push && queue_count != 3'd4) begin
+      if (queue_push) begin
         queue_ok[queue_tail] <= !invalidate;
         queue_tail <= queue_tail + 2'd1;
       end
       if (queue_pop) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + 3'(push && queue_count != 3'd4) - 3'(queue_pop);
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push && queue_count != 3'd4) begin
-      queue_number[queue_tail] <= push_number;
+  for (genvar e = 0; e < 4; e++) begin : g_queue
+    logic        entry_clk;
+    logic [15:0] entry_number;
+
+    xcorr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_tail == 2'(e)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_number <= push_number;
     end
+
+    assign queue_number[e] = entry_number;
   end
 
   // dump framing
@@ -87,7 +104,6 @@ module xcorr_magnitude (
       guard <= 5'd0;
       taking <= 1'b0;
       index <= 10'd0;
-      number <= 16'd0;
     end else if (realign) begin
       guard <= 5'(GUARD_CYCLES);
       taking <= 1'b0;
@@ -98,7 +114,6 @@ module xcorr_magnitude (
       if (start) begin
         taking <= head_ok;
         index <= 10'd1;
-        number <= queue_number[queue_head];
       end else if (word && taking) begin
         index <= index + 10'd1;
         if (index == 10'd1023) begin
@@ -108,7 +123,26 @@ module xcorr_magnitude (
     end
   end
 
+  // number of the dump in progress
+  logic number_clk;
+
+  xcorr_clock_gate u_number_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number <= 16'd0;
+    end else begin
+      number <= queue_number[queue_head];
+    end
+  end
+
   // absolute values
+  logic        abs_clk;
   logic        abs_valid;
   logic [9:0]  abs_index;
   logic [31:0] abs_i;
@@ -123,17 +157,25 @@ module xcorr_magnitude (
     if (!rst_n) begin
       abs_valid <= 1'b0;
     end else begin
-      abs_valid <= !realign && (start ? head_ok : word && taking);
+      abs_valid <= !realign && accept;
     end
   end
 
-  always_ff @(posedge clk) begin
+  xcorr_clock_gate u_abs_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gated_clk   (abs_clk)
+  );
+
+  always_ff @(posedge abs_clk) begin
     abs_index <= start ? 10'd0 : index;
     abs_i <= data_i[31] ? -data_i : data_i;
     abs_q <= data_q[31] ? -data_q : data_q;
   end
 
   // larger and minor_half the smaller
+  logic        order_clk;
   logic        order_valid;
   logic [9:0]  order_index;
   logic [31:0] major;
@@ -147,13 +189,21 @@ module xcorr_magnitude (
     end
   end
 
-  always_ff @(posedge clk) begin
+  xcorr_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (abs_valid),
+    .test_enable (test_mode),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     order_index <= abs_index;
     major <= (abs_i >= abs_q) ? abs_i : abs_q;
     minor_half <= (abs_i >= abs_q) ? abs_q[31:1] : abs_i[31:1];
   end
 
   // saturated magnitude
+  logic        m_clk;
   logic        m_valid;
   logic [9:0]  m_index;
   logic [29:0] m_value;
@@ -169,7 +219,14 @@ module xcorr_magnitude (
     end
   end
 
-  always_ff @(posedge clk) begin
+  xcorr_clock_gate u_m_gate (
+    .clk         (clk),
+    .enable      (order_valid),
+    .test_enable (test_mode),
+    .gated_clk   (m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
     m_index <= order_index;
     m_value <= (sum[32:30] != 3'd0) ? M_LIMIT : sum[29:0];
   end
@@ -177,6 +234,7 @@ module xcorr_magnitude (
   // best hypothesis of each lag
   logic [29:0] best_value;
   logic [1:0]  best_bin;
+  logic        lag_clk;
   logic        take_new;
   logic        lag_valid;
   logic [7:0]  lag;
@@ -194,8 +252,15 @@ module xcorr_magnitude (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m_valid && take_new) begin
+  xcorr_clock_gate u_lag_gate (
+    .clk         (clk),
+    .enable      (m_valid),
+    .test_enable (test_mode),
+    .gated_clk   (lag_clk)
+  );
+
+  always_ff @(posedge lag_clk) begin
+    if (take_new) begin
       best_value <= m_value;
       best_bin <= m_index[1:0];
     end
@@ -207,6 +272,7 @@ module xcorr_magnitude (
   // magnitude write and noise floor
   logic [37:0] floor;
   logic        finish;
+  logic        write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,12 +290,17 @@ module xcorr_magnitude (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lag_valid) begin
-      write_lag <= lag;
-      write_data <= {lag_bin, lag_value};
-      floor <= (lag == 8'd0) ? 38'(lag_value) : floor + 38'(lag_value);
-    end
+  xcorr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (lag_valid),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_lag <= lag;
+    write_data <= {lag_bin, lag_value};
+    floor <= (lag == 8'd0) ? 38'(lag_value) : floor + 38'(lag_value);
   end
 
   assign done_floor = floor;

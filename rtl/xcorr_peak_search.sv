@@ -48,12 +48,24 @@ module xcorr_peak_search (
   assign dropped = dump_done & busy;
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
-    always_ff @(posedge clk) begin
-      if (accepted[c]) begin
-        floor_hold[c] <= dump_floor[38*c +: 38];
-        number_hold[c] <= dump_number[16*c +: 16];
-      end
+    logic        hold_clk;
+    logic [37:0] held_floor;
+    logic [15:0] held_number;
+
+    xcorr_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (accepted[c]),
+      .test_enable (test_mode),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      held_floor <= dump_floor[38*c +: 38];
+      held_number <= dump_number[16*c +: 16];
     end
+
+    assign floor_hold[c] = held_floor;
+    assign number_hold[c] = held_number;
   end
 
   // drops are counted one a cycle
@@ -204,20 +216,62 @@ module xcorr_peak_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // search datapath clocks
+  logic operand_clk;
+  logic product_clk;
+  logic sample_clk;
+  logic candidate_clk;
+
+  xcorr_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_mode),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    multiplier <= threshold;
+    floor <= floor_hold[carrier_next];
+  end
+
+  xcorr_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (take || state == PRODUCT),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (take) begin
-      multiplier <= threshold;
-      floor <= floor_hold[carrier_next];
       product <= 46'd0;
-    end else if (state == PRODUCT) begin
+    end else begin
       product <= {product[44:0], 1'b0} + (multiplier[3'd7 - step] ? 46'(floor) : 46'd0);
     end
-    if (state == SCAN && search_data_valid) begin
-      previous <= current;
-      current <= next_value;
-      current_bin <= search_data[31:30];
-      current_lag <= return_lag[7:0];
-    end
+  end
+
+  // read data returns only in SCAN
+  xcorr_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (search_data_valid),
+    .test_enable (test_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    previous <= current;
+    current <= next_value;
+    current_bin <= search_data[31:30];
+    current_lag <= return_lag[7:0];
+  end
+
+  xcorr_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (state == SCAN),
+    .test_enable (test_mode),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     candidate <= {current_lag, current_bin, current};
   end
 

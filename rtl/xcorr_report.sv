@@ -89,15 +89,30 @@ module xcorr_report (
   end
 
   // report word
+  logic word_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rpt_valid <= 1'b0;
-      rpt_data <= 64'd0;
     end else if (load) begin
       rpt_valid <= 1'b1;
-      rpt_data <= {carrier, entry, number[carrier], rank, last, 2'b00};
     end else if (rpt_ready) begin
       rpt_valid <= 1'b0;
+    end
+  end
+
+  xcorr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpt_data <= 64'd0;
+    end else begin
+      rpt_data <= {carrier, entry, number[carrier], rank, last, 2'b00};
     end
   end
 

@@ -577,6 +577,7 @@ module xcorr_top (
       .clk         (clk),
       .rst_n       (core_rst_n),
       .check_n     (rst_n),
+      .test_mode   (test_mode),
       .realign     (base_realign),
       .invalidate  (inval_all || inval_carrier[c]),
       .push        (dump_push[c]),
@@ -605,6 +606,7 @@ module xcorr_top (
   xcorr_mag_store u_mag_store (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .mbist_active      (mbist_active),
     .write_valid       (write_valid),
     .write_lag         (write_lag),
