@@ -2,6 +2,7 @@ module xcorr_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        check_n,
+  input  logic        test_mode,
   input  logic        axi_warn_n,
   input  logic        core_rst_n,
   input  logic        core_warn_n,
@@ -93,17 +94,59 @@ module xcorr_axi_slave (
     end
   end
 
-  // payload
-  always_ff @(posedge axi_clk) begin
-    if (state == WRITE_ACCEPT && write_taken) begin
-      req_write <= 1'b1;
-      req_addr <= s_axi_awaddr[15:2];
-      req_wdata <= s_axi_wdata;
-      req_wstrb <= s_axi_wstrb;
-    end
-    if (state == READ_ACCEPT && read_taken) begin
-      req_write <= 1'b0;
-      req_addr <= s_axi_araddr[15:2];
+  // payload, the address also for a read
+  logic write_accept;
+  logic read_accept;
+  logic address_clk;
+  logic data_clk;
+
+  assign write_accept = state == WRITE_ACCEPT && write_taken;
+  assign read_accept = state == READ_ACCEPT && read_taken;
+
+  xcorr_clock_gate u_address_gate (
+    .clk         (axi_clk),
+    .enable      (write_accept || read_accept),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    req_write <= write_accept;
+    req_addr <= write_accept ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
+  end
+
+  xcorr_clock_gate u_data_gate (
+    .clk         (axi_clk),
+    .enable      (write_accept),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    req_wdata <= s_axi_wdata;
+    req_wstrb <= s_axi_wstrb;
+  end
+
+  // read response data
+  logic read_finish;
+  logic read_data_clk;
+
+  assign read_finish = finish && !req_write;
+
+  xcorr_clock_gate u_read_data_gate (
+    .clk         (axi_clk),
+    .enable      (read_finish),
+    .test_enable (test_mode),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      s_axi_rresp <= OKAY;
+      s_axi_rdata <= '0;
+    end else begin
+      s_axi_rresp <= finish_error ? SLVERR : OKAY;
+      s_axi_rdata <= finish_data;
     end
   end
 
@@ -118,8 +161,6 @@ module xcorr_axi_slave (
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
       s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= OKAY;
-      s_axi_rdata <= '0;
       req <= 1'b0;
     end else begin
       case (state)
@@ -179,10 +220,8 @@ module xcorr_axi_slave (
         s_axi_bresp <= finish_error ? SLVERR : OKAY;
         state <= WRITE_RESPONSE;
       end
-      if (finish && !req_write) begin
+      if (read_finish) begin
         s_axi_rvalid <= 1'b1;
-        s_axi_rresp <= finish_error ? SLVERR : OKAY;
-        s_axi_rdata <= finish_data;
         state <= READ_RESPONSE;
       end
     end

@@ -1,6 +1,7 @@
 module xcorr_bist_collar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        bist_en,
   input  logic        bist_men,
@@ -29,6 +30,8 @@ module xcorr_bist_collar (
 
   logic compare;
   logic expect_bit;
+  logic compared;
+  logic check_clk;
 
   assign macro_bist_en   = bist_en;
   assign macro_bist_men  = bist_men;
@@ -39,19 +42,31 @@ module xcorr_bist_collar (
   assign tpl_bist_din    = {16{bist_data}};
   assign acc_bist_din    = {64{bist_data}};
 
+  // The compare path and the checkers run while the test drives the macros,
+  // for the two cycles of a compare in flight and on a clear. compared follows
+  // each checker's own compare flag, which outlasts bist_en on the last read.
+  xcorr_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (bist_en || compare || compared || bist_clear),
+    .test_enable (test_mode),
+    .gated_clk   (check_clk)
+  );
+
   // align the compare with read data, one cycle after the read command
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare    <= 1'b0;
       expect_bit <= 1'b0;
+      compared   <= 1'b0;
     end else begin
       compare    <= bist_en && bist_men && bist_ren && bist_cmp;
       expect_bit <= bist_data;
+      compared   <= compare;
     end
   end
 
   xcorr_bist_check #(.WIDTH(32)) u_ring_check (
-    .clk        (clk),
+    .clk        (check_clk),
     .rst_n      (rst_n),
     .clear      (bist_clear),
     .cmp        (compare),
@@ -61,7 +76,7 @@ module xcorr_bist_collar (
   );
 
   xcorr_bist_check #(.WIDTH(16)) u_tpl_check (
-    .clk        (clk),
+    .clk        (check_clk),
     .rst_n      (rst_n),
     .clear      (bist_clear),
     .cmp        (compare),
@@ -71,7 +86,7 @@ module xcorr_bist_collar (
   );
 
   xcorr_bist_check #(.WIDTH(64)) u_acc0_check (
-    .clk        (clk),
+    .clk        (check_clk),
     .rst_n      (rst_n),
     .clear      (bist_clear),
     .cmp        (compare),
@@ -81,7 +96,7 @@ module xcorr_bist_collar (
   );
 
   xcorr_bist_check #(.WIDTH(64)) u_acc1_check (
-    .clk        (clk),
+    .clk        (check_clk),
     .rst_n      (rst_n),
     .clear      (bist_clear),
     .cmp        (compare),

@@ -2,6 +2,7 @@ module xcorr_bridge (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        check_n,
+  input  logic        test_mode,
   input  logic        core_warn_n,
   input  logic        axi_rst_n,
   input  logic        axi_warn_n,
@@ -32,12 +33,39 @@ module xcorr_bridge (
   assign take = req && !busy && core_warn_n && axi_rst_n && axi_warn_n;
 
   // own copy of the request
-  always_ff @(posedge clk) begin
-    if (take) begin
-      cmd_write <= req_write;
-      cmd_addr <= req_addr;
-      cmd_wdata <= req_wdata;
-      cmd_wstrb <= req_wstrb;
+  logic request_clk;
+
+  xcorr_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    cmd_write <= req_write;
+    cmd_addr <= req_addr;
+    cmd_wdata <= req_wdata;
+    cmd_wstrb <= req_wstrb;
+  end
+
+  // response held for the slave
+  logic response_clk;
+
+  xcorr_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (!rst_n || cmd_done),
+    .test_enable (test_mode),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      error <= 1'b0;
+      rdata <= '0;
+    end else begin
+      error <= cmd_error;
+      rdata <= cmd_rdata;
     end
   end
 
@@ -46,18 +74,13 @@ module xcorr_bridge (
     if (!rst_n) begin
       busy <= 1'b0;
       ack <= 1'b0;
-      error <= 1'b0;
-      rdata <= '0;
       cmd_valid <= 1'b0;
     end else begin
       cmd_valid <= take;
       if (take)
         busy <= 1'b1;
-      if (cmd_done) begin
+      if (cmd_done)
         ack <= 1'b1;
-        error <= cmd_error;
-        rdata <= cmd_rdata;
-      end
       if (ack && !req) begin
         ack <= 1'b0;
         busy <= 1'b0;

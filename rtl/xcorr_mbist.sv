@@ -2,6 +2,7 @@ module xcorr_mbist (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        check_n,
+  input  logic        test_mode,
   input  logic        mbist_en,
 
   output logic        bist_en,
@@ -65,8 +66,19 @@ module xcorr_mbist (
   always_ff @(posedge clk)
     enable_sampled <= mbist_en;
 
+  // Every register below holds still once the controller is off, so they run
+  // on a clock that stops there. The fail bits settle within the drain.
+  logic test_clk;
+
+  xcorr_clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (!rst_n || state != OFF),
+    .test_enable (test_mode),
+    .gated_clk   (test_clk)
+  );
+
   // fail bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clk) begin
     if (!rst_n) begin
       fail_bits <= '0;
       mbist_fail <= 1'b0;
@@ -84,7 +96,7 @@ module xcorr_mbist (
       mbist_active <= mbist_active && enable_sampled;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clk) begin
     if (!rst_n) begin
       state <= ARM;
       element <= '0;

@@ -79,6 +79,7 @@ module xcorr_part #(
   logic         sample_clk;
   logic         descriptor_clk;
   logic         request_clk;
+  logic         test_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,11 +88,6 @@ module xcorr_part #(
       realign_q    <= 1'b0;
       dop_valid_q  <= 1'b0;
       cfg_req_q    <= 1'b0;
-      bist_en_q    <= 1'b0;
-      bist_men_q   <= 1'b0;
-      bist_wen_q   <= 1'b0;
-      bist_ren_q   <= 1'b0;
-      bist_cmp_q   <= 1'b0;
       bist_clear_q <= 1'b0;
     end else begin
       smp_valid_q  <= smp_valid;
@@ -99,16 +95,35 @@ module xcorr_part #(
       realign_q    <= realign;
       dop_valid_q  <= dop_valid;
       cfg_req_q    <= cfg_req;
-      bist_en_q    <= bist_en;
-      bist_men_q   <= bist_men;
-      bist_wen_q   <= bist_wen;
-      bist_ren_q   <= bist_ren;
-      bist_cmp_q   <= bist_cmp;
       bist_clear_q <= bist_clear;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // memory test commands, taken only while bist_en is high
+  xcorr_clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (bist_en || bist_en_q),
+    .test_enable (test_mode),
+    .gated_clk   (test_clk)
+  );
+
+  always_ff @(posedge test_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q  <= 1'b0;
+      bist_men_q <= 1'b0;
+      bist_wen_q <= 1'b0;
+      bist_ren_q <= 1'b0;
+      bist_cmp_q <= 1'b0;
+    end else begin
+      bist_en_q  <= bist_en;
+      bist_men_q <= bist_men;
+      bist_wen_q <= bist_wen;
+      bist_ren_q <= bist_ren;
+      bist_cmp_q <= bist_cmp;
+    end
+  end
+
+  always_ff @(posedge test_clk) begin
     bist_addr_q <= bist_addr;
     bist_data_q <= bist_data;
   end
@@ -168,6 +183,7 @@ module xcorr_part #(
   xcorr_part_cfg u_cfg (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .cfg_req   (cfg_req_q),
     .cfg_we    (cfg_we_q),
     .cfg_addr  (cfg_addr_q),
@@ -312,6 +328,7 @@ module xcorr_part #(
   xcorr_bist_collar u_bist (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .bist_en         (bist_en_q),
     .bist_men        (bist_men_q),
     .bist_wen        (bist_wen_q),

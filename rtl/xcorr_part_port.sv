@@ -78,15 +78,7 @@ module xcorr_part_port #(
       part_realign <= 1'b0;
       part_dop_valid <= 1'b0;
       part_cfg_req <= 1'b0;
-      part_cfg_we <= 1'b0;
       part_dmp_ready <= 1'b0;
-      part_bist_en <= 1'b0;
-      part_bist_men <= 1'b0;
-      part_bist_wen <= 1'b0;
-      part_bist_ren <= 1'b0;
-      part_bist_addr <= 9'd0;
-      part_bist_data <= 1'b0;
-      part_bist_cmp <= 1'b0;
       part_bist_clear <= 1'b0;
     end else begin
       part_smp_valid <= smp_valid_in;
@@ -94,15 +86,7 @@ module xcorr_part_port #(
       part_realign <= realign_in;
       part_dop_valid <= dop_valid_in;
       part_cfg_req <= cfg_req_in;
-      part_cfg_we <= cfg_we_in;
       part_dmp_ready <= 1'b1;
-      part_bist_en <= bist_en_in;
-      part_bist_men <= bist_men_in;
-      part_bist_wen <= bist_wen_in;
-      part_bist_ren <= bist_ren_in;
-      part_bist_addr <= bist_addr_in;
-      part_bist_data <= bist_data_in;
-      part_bist_cmp <= bist_cmp_in;
       part_bist_clear <= bist_clear_in;
     end
   end
@@ -110,9 +94,59 @@ module xcorr_part_port #(
   always_ff @(posedge clk) begin
     part_smp_i <= smp_i_in;
     part_smp_q <= smp_q_in;
+  end
+
+  // configuration request, taken by the partition only with cfg_req
+  logic request_clk;
+
+  xcorr_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_req_in),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n)
+      part_cfg_we <= 1'b0;
+    else
+      part_cfg_we <= cfg_we_in;
+  end
+
+  always_ff @(posedge request_clk) begin
     part_cfg_addr <= cfg_addr_in;
     part_cfg_wdata <= cfg_wdata_in;
     part_cfg_be <= cfg_be_in;
+  end
+
+  // memory test commands, which change only while bist_en is high
+  logic test_clk;
+
+  xcorr_clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (bist_en_in || part_bist_en),
+    .test_enable (test_mode),
+    .gated_clk   (test_clk)
+  );
+
+  always_ff @(posedge test_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_bist_en <= 1'b0;
+      part_bist_men <= 1'b0;
+      part_bist_wen <= 1'b0;
+      part_bist_ren <= 1'b0;
+      part_bist_addr <= 9'd0;
+      part_bist_data <= 1'b0;
+      part_bist_cmp <= 1'b0;
+    end else begin
+      part_bist_en <= bist_en_in;
+      part_bist_men <= bist_men_in;
+      part_bist_wen <= bist_wen_in;
+      part_bist_ren <= bist_ren_in;
+      part_bist_addr <= bist_addr_in;
+      part_bist_data <= bist_data_in;
+      part_bist_cmp <= bist_cmp_in;
+    end
   end
 
   logic descriptor_clk;
@@ -150,8 +184,31 @@ module xcorr_part_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // read data, used only with cfg_ack
+  logic ack_clk;
+
+  xcorr_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (part_cfg_ack),
+    .test_enable (test_mode),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
     cfg_rdata <= part_cfg_rdata;
+  end
+
+  // dump words, used only with dmp_valid
+  logic dump_clk;
+
+  xcorr_clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (part_dmp_valid),
+    .test_enable (test_mode),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk) begin
     dmp_data <= part_dmp_data;
   end
 

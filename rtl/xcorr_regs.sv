@@ -2,6 +2,7 @@ module xcorr_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         check_n,
+  input  logic         test_mode,
 
   input  logic         cmd_valid,
   input  logic         cmd_write,
@@ -88,8 +89,25 @@ module xcorr_regs (
   logic [3:0]  overflow_event;
   logic [3:0]  order_event;
   logic [15:0] integ_count_sampled;
+  logic        event_change;
+  logic        count_change;
+  logic        event_clk;
+  logic        count_clk;
 
-  always_ff @(posedge clk) begin
+  // clocked for an event and again as it ends, or while in reset
+  assign event_change = !rst_n ||
+                        |{ev_realign, ev_missed_mark, ev_dropped, ev_reported, ev_searched, part_overflow, part_order} ||
+                        |{realign_event, missed_mark_event, dropped_event, reported_event, searched_event,
+                          overflow_event, order_event};
+
+  xcorr_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_change),
+    .test_enable (test_mode),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (!rst_n) begin
       realign_event <= 1'b0;
       missed_mark_event <= 1'b0;
@@ -98,7 +116,6 @@ module xcorr_regs (
       searched_event <= '0;
       overflow_event <= '0;
       order_event <= '0;
-      integ_count_sampled <= '0;
     end else begin
       realign_event <= ev_realign;
       missed_mark_event <= ev_missed_mark;
@@ -107,8 +124,20 @@ module xcorr_regs (
       searched_event <= ev_searched;
       overflow_event <= part_overflow;
       order_event <= part_order;
-      integ_count_sampled <= integ_count;
     end
+  end
+
+  assign count_change = !rst_n || integ_count != integ_count_sampled;
+
+  xcorr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_change),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    integ_count_sampled <= rst_n ? integ_count : '0;
   end
 
   // address decode
@@ -206,46 +235,95 @@ module xcorr_regs (
     status_next = status_next | status_set;
   end
 
-  // registers
-  always_ff @(posedge clk) begin
+  // settings, written only by the host
+  logic setting_clk;
+
+  xcorr_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (!rst_n || register_write),
+    .test_enable (test_mode),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       ctrl <= '0;
       template_len <= 7'd64;
       integ_len <= 15'd2;
       threshold <= 8'h40;
-      doppler_step <= '0;
+    end else begin
+      ctrl <= ctrl_next;
+      if (register_index == ADDR_TEMPLATE_LEN)
+        template_len <= template_clamped;
+      if (register_index == ADDR_INTEG_LEN)
+        integ_len <= integ_clamped;
+      if (register_index == ADDR_THRESHOLD)
+        threshold <= threshold_word[7:0];
+    end
+  end
+
+  // doppler steps, one gate per word
+  for (genvar word = 0; word < 4; word++) begin : g_doppler_word
+    logic doppler_write;
+    logic doppler_clk;
+
+    assign doppler_write = register_write && is_doppler_step && cmd_addr[1:0] == 2'(word);
+
+    xcorr_clock_gate u_doppler_gate (
+      .clk         (clk),
+      .enable      (!rst_n || doppler_write),
+      .test_enable (test_mode),
+      .gated_clk   (doppler_clk)
+    );
+
+    always_ff @(posedge doppler_clk) begin
+      doppler_step[32*word +: 32] <= rst_n ? doppler_word : '0;
+    end
+  end
+
+  // status, interrupt and event counters
+  logic status_clk;
+
+  xcorr_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (!rst_n || register_write || |status_set),
+    .test_enable (test_mode),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!rst_n) begin
       status <= '0;
       irq <= 1'b0;
       missed_marks <= '0;
       dropped_results <= '0;
-      inval_all <= 1'b0;
     end else begin
-      ctrl <= ctrl_next;
       status <= status_next;
       irq <= ctrl_next[1] && |status_next;
       missed_marks <= saturating_increment(missed_marks, missed_mark_event);
       dropped_results <= saturating_increment(dropped_results, dropped_event);
-      inval_all <= 1'b0;
-
-      if (register_write && register_index == ADDR_TEMPLATE_LEN)
-        template_len <= template_clamped;
-      if (register_write && register_index == ADDR_INTEG_LEN)
-        integ_len <= integ_clamped;
-      if (register_write && register_index == ADDR_THRESHOLD)
-        threshold <= threshold_word[7:0];
-      for (int word = 0; word < 4; word++) begin
-        if (register_write && is_doppler_step && cmd_addr[1:0] == 2'(word))
-          doppler_step[32*word +: 32] <= doppler_word;
-      end
-
-      if (register_write && (register_index == ADDR_CTRL || register_index == ADDR_TEMPLATE_LEN ||
-                             register_index == ADDR_INTEG_LEN || is_doppler_step))
-        inval_all <= 1'b1;
     end
   end
 
-  // carrier status
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      inval_all <= 1'b0;
+    else
+      inval_all <= register_write && (register_index == ADDR_CTRL || register_index == ADDR_TEMPLATE_LEN ||
+                                      register_index == ADDR_INTEG_LEN || is_doppler_step);
+  end
+
+  // carrier status
+  logic carrier_clk;
+
+  xcorr_clock_gate u_carrier_gate (
+    .clk         (clk),
+    .enable      (!rst_n || register_write || |{searched_event, overflow_event, order_event}),
+    .test_enable (test_mode),
+    .gated_clk   (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk) begin
     for (int carrier = 0; carrier < 4; carrier++) begin
       if (!rst_n) begin
         carrier_flags[carrier] <= '0;
@@ -312,23 +390,31 @@ module xcorr_regs (
   // a window access waits while the memory test drives the macros
   assign start = (state == HOLD) && !mbist_busy;
 
-  always_ff @(posedge clk) begin
-    if (cmd_valid) begin
-      window_write <= cmd_write;
-      window_template <= is_template;
-      window_magnitude <= is_magnitude;
-      carrier <= window_carrier;
-      part_cfg_wdata <= cmd_wdata;
-    end
+  // command copies, also cleared in reset
+  logic command_clk;
+
+  xcorr_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (!rst_n || cmd_valid),
+    .test_enable (test_mode),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    window_write <= cmd_write;
+    window_template <= is_template;
+    window_magnitude <= is_magnitude;
+    carrier <= window_carrier;
+    part_cfg_wdata <= cmd_wdata;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clk) begin
     if (!rst_n) begin
       part_cfg_we <= 1'b0;
       part_cfg_addr <= '0;
       part_cfg_be <= '0;
       mag_rd_addr <= '0;
-    end else if (cmd_valid) begin
+    end else begin
       part_cfg_we <= cmd_write;
       part_cfg_addr <= is_template ? {1'b1, cmd_addr[8:0]} : 10'd0;
       part_cfg_be <= cmd_wstrb;
@@ -336,28 +422,54 @@ module xcorr_regs (
     end
   end
 
+  // completion of an access
+  logic config_done;
+  logic magnitude_done;
+  logic finish;
+  logic response_clk;
+
+  assign config_done = state == CONFIG_WAIT && part_cfg_ack[carrier];
+  assign magnitude_done = state == MAGNITUDE_WAIT && mag_rd_ack;
+  assign finish = local_done || config_done || magnitude_done;
+
+  xcorr_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (!rst_n || finish),
+    .test_enable (test_mode),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      cmd_error <= 1'b0;
+      cmd_rdata <= '0;
+    end else if (magnitude_done) begin
+      cmd_error <= 1'b0;
+      cmd_rdata <= mag_rd_data;
+    end else if (config_done) begin
+      cmd_error <= 1'b0;
+      cmd_rdata <= window_template ? {16'b0, carrier_rdata[15:0]} : carrier_rdata;
+    end else begin
+      cmd_error <= !((is_register && register_mapped) || is_magnitude);
+      cmd_rdata <= is_register ? register_rdata : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       cmd_done <= 1'b0;
-      cmd_error <= 1'b0;
-      cmd_rdata <= '0;
       part_cfg_req <= '0;
       mag_rd_req <= 1'b0;
       inval_carrier <= '0;
     end else begin
-      cmd_done <= 1'b0;
+      cmd_done <= finish;
       part_cfg_req <= '0;
       mag_rd_req <= 1'b0;
       inval_carrier <= '0;
 
-      if (local_done) begin
-        cmd_done <= 1'b1;
-        cmd_error <= !((is_register && register_mapped) || is_magnitude);
-        cmd_rdata <= is_register ? register_rdata : '0;
-      end else if (cmd_valid) begin
+      if (!local_done && cmd_valid)
         state <= HOLD;
-      end
 
       // the write lands at an unknown cycle between request and ack, so the
       // carrier is invalidated at both ends
@@ -371,19 +483,12 @@ module xcorr_regs (
         state <= MAGNITUDE_WAIT;
       end
 
-      if (state == CONFIG_WAIT && part_cfg_ack[carrier]) begin
-        cmd_done <= 1'b1;
-        cmd_error <= 1'b0;
-        cmd_rdata <= window_template ? {16'b0, carrier_rdata[15:0]} : carrier_rdata;
+      if (config_done) begin
         inval_carrier[carrier] <= window_write;
         state <= IDLE;
       end
-      if (state == MAGNITUDE_WAIT && mag_rd_ack) begin
-        cmd_done <= 1'b1;
-        cmd_error <= 1'b0;
-        cmd_rdata <= mag_rd_data;
+      if (magnitude_done)
         state <= IDLE;
-      end
     end
   end
 
