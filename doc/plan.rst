@@ -299,6 +299,56 @@ The Doppler phase of hypothesis ``h`` is 0 in the first segment of an
 integration and advances by ``DOPPLER_STEP[h]``, modulo ``2**32``, in each later
 segment. The descriptor carries ``p_h = phase[31:24]`` as ``{COS, SIN}``.
 
+All four hypotheses share one sine table and one 32-bit adder. The phases for
+the next segment are formed in fixed cycles after each announcement, hypothesis
+0 first, and each is read from the table in the cycle after its sum into one of
+four staging registers. The sum is ``DOPPLER_STEP[h]`` plus the phase just
+announced, or plus 0 where that segment was the first of its integration. In
+the table below the announcement is in cycle *A*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - adder forms the next phase of
+     - table reads the next phase of
+   * - *A*
+     - none
+     - none (the descriptor phasors are loaded)
+   * - *A* + 1
+     - hypothesis 0
+     - none
+   * - *A* + 2
+     - hypothesis 1
+     - hypothesis 0
+   * - *A* + 3
+     - hypothesis 2
+     - hypothesis 1
+   * - *A* + 4
+     - hypothesis 3
+     - hypothesis 2
+   * - *A* + 5
+     - none
+     - hypothesis 3
+
+The table's index changes only at the starts of cycles *A* + 2 to *A* + 5, and
+the adder's inputs only at the starts of *A* + 1 to *A* + 5, so the table
+switches four times a segment, no more often than one table per hypothesis
+would. A first segment takes the phasor of phase 0 (``COS`` 32,767, ``SIN`` 0)
+and does not read the staging registers. Every other announcement loads the
+descriptor phasors from them.
+
+Two announcements that are not both first segments are at least 96 slots
+apart, as where a template wraps at ``T + 16`` and the next mark comes at the
+earliest slot of the following window. A slot needs at least one accepted
+sample, so that is at least 96 cycles, and the staging has always ended when it
+is used. The sums take ``DOPPLER_STEP`` as it stands in their cycle. A write to
+it invalidates the integration in progress (see Validity of results), and the
+next integration starts with a first segment, whose staging takes the new value.
+The phasors of a valid integration therefore follow the rule above. An assertion
+in the RTL fails where an announcement that is not a first segment finds a
+staging register that has not been loaded since the previous announcement.
+
 Validity of results
 -------------------
 

@@ -1,6 +1,7 @@
 module xcorr_doppler (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_n,
   input  logic         test_mode,
   input  logic [127:0] doppler_step,
   input  logic         announce,
@@ -8,46 +9,100 @@ module xcorr_doppler (
   output logic [127:0] phasor
 );
 
-  logic phasor_clk;
+  localparam logic [31:0] PHASOR_OF_ZERO = {16'd32767, 16'd0};
 
-  xcorr_clock_gate u_phasor_gate (
+  logic [4:0]         schedule;
+  logic               advance;
+  logic               lookup;
+  logic [1:0]         hypothesis;
+  logic               restart;
+  logic [127:0]       phase;
+  logic [31:0]        base;
+  logic [31:0]        sum;
+  logic [127:0]       staging;
+  logic signed [15:0] cos_value;
+  logic signed [15:0] sin_value;
+
+  // nothing here has a reset, since the schedule fills from announce within
+  // five cycles and the first announcement after any reset is a first segment,
+  // which takes the constant phasor and rewrites every phase
+  always_ff @(posedge clk) begin
+    schedule <= {schedule[3:0], announce};
+  end
+
+  // the adder's select is decoded a cycle early to keep it off the adder path
+  always_ff @(posedge clk) begin
+    hypothesis <= {schedule[1] | schedule[2], schedule[0] | schedule[2]};
+  end
+
+  assign advance = |schedule[3:0];
+  assign lookup = |schedule[4:1];
+
+  // next phases, one adder for all four
+  assign base = restart ? 32'd0 : phase[31:0];
+  assign sum = base + doppler_step[32*hypothesis +: 32];
+
+  logic phase_clk;
+
+  xcorr_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_mode),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase <= {sum, phase[127:32]};
+  end
+
+  // one table, read from the newest phase
+  xcorr_sine_rom u_rom (
+    .phase     (phase[127:120]),
+    .cos_value (cos_value),
+    .sin_value (sin_value)
+  );
+
+  logic staging_clk;
+
+  xcorr_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (lookup),
+    .test_enable (test_mode),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging <= {cos_value, sin_value, staging[127:32]};
+  end
+
+  // descriptor phasors
+  logic announce_clk;
+
+  xcorr_clock_gate u_announce_gate (
     .clk         (clk),
     .enable      (announce),
     .test_enable (test_mode),
-    .gated_clk   (phasor_clk)
+    .gated_clk   (announce_clk)
   );
 
-  for (genvar h = 0; h < 4; h++) begin : g_hypothesis
-    logic [31:0]        phase;
-    logic [31:0]        ahead;
-    logic [7:0]         index;
-    logic signed [15:0] cos_value;
-    logic signed [15:0] sin_value;
+  always_ff @(posedge announce_clk) begin
+    restart <= first;
+    phasor <= first ? {4{PHASOR_OF_ZERO}} : staging;
+  end
 
-    // ahead is one step past the last announced phase, ready long before the next segment
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        phase <= 32'd0;
-        ahead <= 32'd0;
-      end else begin
-        if (announce) begin
-          phase <= first ? 32'd0 : ahead;
-        end
-        ahead <= phase + doppler_step[32*h +: 32];
-      end
-    end
+  // staged feeds nothing but the assertion, and synthesis drops it
+  logic [3:0] staged;
 
-    assign index = first ? 8'd0 : ahead[31:24];
-
-    xcorr_sine_rom u_rom (
-      .phase     (index),
-      .cos_value (cos_value),
-      .sin_value (sin_value)
-    );
-
-    always_ff @(posedge phasor_clk) begin
-      phasor[32*h +: 32] <= {cos_value, sin_value};
+  always_ff @(posedge clk) begin
+    if (announce) begin
+      staged <= 4'd0;
+    end else if (lookup) begin
+      staged <= {1'b1, staged[3:1]};
     end
   end
+
+  // a later segment needs four lookups since the last announcement
+  staging_loaded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_n !== 1'b1)
+    !announce || first || staged == 4'hF);
 
 endmodule

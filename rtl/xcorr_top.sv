@@ -230,6 +230,7 @@ module xcorr_top (
   xcorr_doppler u_doppler (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .check_n      (rst_n),
     .test_mode    (test_mode),
     .doppler_step (doppler_step),
     .announce     (announce),
