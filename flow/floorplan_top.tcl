@@ -66,6 +66,16 @@ foreach inst $partitions orientation [lrange $orientations 2 5] index {0 1 2 3} 
   set x [expr {$x0 + $index * ($part_width + $channel)}]
   place_macro -macro_name [$inst getName] -location [list $x $part_y] -orientation $orientation -exact
 }
+
+# The channels between partitions carry straps, trunks and wires, not cells:
+# the placer packed nearly 300 cells into the middle one, where global routing
+# then overflowed.
+foreach index {1 2 3} {
+  set left [expr {round(($x0 + $index * ($part_width + $channel) - $channel) * $dbu)}]
+  set right [expr {round(($x0 + $index * ($part_width + $channel)) * $dbu)}]
+  odb::dbBlockage_create $block $left [expr {round($part_y * $dbu)}] $right \
+    [expr {round(($y0 + $core_height) * $dbu)}]
+}
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 set middle [expr {$die_width / 2}]
 set sram_x [list \

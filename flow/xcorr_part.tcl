@@ -4,12 +4,13 @@ set macro_lefs $sram_lefs
 proc level_libs {corner} { kit_libs $corner }
 
 # floorplan
-# The outline is frozen at the RTL freeze: 52% utilization of that netlist's
-# cells (flops as scan twins) and macros on a 1.5:1 core, rounded to the site
-# and row grids (the plan's Floorplan section). A later netlist changes the
-# utilization, which the floorplan check reports, and not the outline.
-set core_width 1128.00
-set core_height 1693.44
+# The outline is frozen at the RTL freeze of release 1.2: 52% utilization of
+# that netlist's cells (flops as scan twins) and macros on a 1.5:1 core, rounded
+# up to the site and row grids (scripts/outline.py, the plan's Floorplan
+# section). A later netlist changes the utilization, which the floorplan check
+# reports, and not the outline.
+set core_width 1092.48
+set core_height 1640.52
 set utilization 0.52
 set utilization_tolerance 0.02
 set aspect 1.5

@@ -16,10 +16,12 @@ proc level_libs {corner} {
 set die_margin 60.48
 set channel 40.32
 set channel_max 60.0
-# The strip's height is frozen at the RTL freeze: the top's cells (flops as
-# scan twins) and magnitude SRAMs at 30% of a strip as wide as the row of
-# partitions, rounded up to the row grid (the plan's Floorplan section).
-set strip_height 563.22
+# The strip's height is frozen at the RTL freeze of release 1.2. Its cells
+# (flops as scan twins) and magnitude SRAMs fill 33% of it, lowered from the
+# 30% of release 1.1 (540.54 um) because global route overflowed no more there,
+# where 36% (449.82 um) overflowed six times as much (the plan's Floorplan
+# section).
+set strip_height 491.40
 set macro_halo 10.0
 set sram_gap 120.0
 set sram_lift 30.24
