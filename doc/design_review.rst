@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before design work began, against the requirements alone,
 by reviewers who had no part in it. Each finding gives a concrete failing case.
-A second review of the plan added the cases S1 to S6. The table keeps each
+A second review of the plan added the cases S1 to S6, and the review of
+release 1.2's area and power recovery, before its design work, the cases R11
+to R15. The table keeps each
 finding that held, the change that answers it, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``) or project
 scripts; a row whose covering check is incomplete says so and stands in the
@@ -144,3 +146,62 @@ pending list.
      - ``make flat-supply``, which replaces each partition instance by the
        partition's own cells and grid and solves the whole grid from the six
        taps a rail
+   * - R11
+     - A die 5% smaller did not follow from the plan's figures: with 5% less
+       partition area and the strip of release 1.1 the die is about 4.1%
+       smaller, and 3.5% with the strip sized again.
+     - medium
+     - Both outlines come from the first synthesis of the new RTL by the
+       rules of the Floorplan section, and the strip keeps at least the cell
+       density of release 1.1, lowered where global route allows. The die
+       target is "smaller, by the rule".
+     - ``scripts/outline.py`` on the first floorplan of the new netlist, and
+       the strip trials at global route in the release 1.2 records
+   * - R12
+     - The 1,244 hold cells of release 1.1 came from the ECO stage padding
+       every endpoint under its margin at the fast corner, led by a magnitude
+       SRAM address at +0.044 ns, and a tree with less skew leaves that path
+       as it is.
+     - medium
+     - The magnitude SRAMs' clock advance keeps a minimum at the fast corner
+       when the tree is built, each partition's clock pin is delayed until its
+       registers' mean meets the top's, and hold repair pads only the
+       endpoints that miss its margin. At most 100 ECO hold cells a level, and
+       the skew of all registers of both levels at the slow corner at most
+       0.25 ns.
+     - ``sram_clock.rpt`` and ``6_3_eco.rpt`` of each level, ``make
+       hold-survey``, and the clock insertion of the flat view, in the release
+       1.2 records
+   * - R13
+     - Neither change saves switching power: one table stepping through four
+       phases every cycle switches about 3,760 times a segment, and a split by
+       real and imaginary part swaps the multipliers' 23-bit sum operand every
+       cycle.
+     - medium
+     - The sine table is read only in the four cycles after an announcement
+       and its index is held otherwise. The rotation is split by phasor byte,
+       so that each multiplier keeps its sum operand for the lag. A survey of
+       power by unit sets the power fixes and targets.
+     - ``runs/recovery_survey.rst``; sign-off ``power`` and ``ir`` of the
+       release 1.2 run against release 1.1
+   * - R14
+     - The locked testbench takes no new test, so a new mutant survivor in the
+       new logic cannot be answered, and the partition's control draw stood at
+       17 of 20 against a bar of 17.
+     - medium
+     - The new logic loads in fixed cycles with no repeated refresh, so that a
+       fault in it shows at the ports in the existing cases. A survivor that
+       the bench cannot reach is listed with its reason, and a release bar
+       that it breaks stays open.
+     - sign-off ``mutants`` at both levels; survivors in ``tb/README.rst``
+   * - R15
+     - A wrap at T + 16 followed by a mark at T + 112 gives announcements 96
+       slots apart, not 112, and the order 0, 2, 1, 3 at two cycles a
+       hypothesis reads and writes ``acc0`` in one cycle.
+     - low
+     - The specification states 96 slots. The hypotheses go in the order 0 to
+       3 with each write four to six cycles after its read, and an RTL
+       assertion fails where an accumulator macro is read and written in one
+       cycle.
+     - the RTL assertions of the rotate-and-accumulate and Doppler units in
+       every bench run

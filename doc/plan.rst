@@ -583,7 +583,22 @@ each partition, the magnitude SRAMs near the middle, and the peak lists, report
 and AXI interface at its east end. The clock pin is at the middle of the south
 edge. The partition outline is its core plus 10 um, and the die adds 60 um a
 side, where the supply ring stands 20 um clear of the core so that the
-partitions' 10 um halos never cut it.
+partitions' 10 um halos never cut it. The channels between partitions carry
+straps, trunks and wires but no cells.
+
+The outlines are derived at each RTL freeze from the first synthesis of the
+frozen RTL, with every flop counted as its scan twin, and are then frozen in
+the layout settings. At the freeze of release 1.2 the partition's cells take
+505,365 um2 and its four SRAMs 425,234 um2. At 52% that is a core of 1,789,613
+um2, which on a 1.5:1 rectangle rounded up to the site and row grids is
+1,092.48 x 1,640.52 um, and the outline is 1,112.64 x 1,663.20 um (1,850,543
+um2, against 1,970,380 um2 in release 1.1). Four outlines and three channels
+of 40.32 um make the top's core 4,571.52 um wide. The top's cells and
+magnitude SRAMs take 740,830 um2, so the strip at the 30% density of release
+1.1 would be 540.54 um high. It is 491.40 um (33%), the lowest of the heights
+tried whose global route overflowed no more than at 540.54 um. The die is
+4,692.48 x 2,275.56 um (10,678,020 um2, against 11,604,394 um2 in release
+1.1).
 
 Power
 =====
