@@ -134,7 +134,8 @@ proc hang_buffer {inst pin_name {suffix clock_buffer} {place 0} {master ""}} {
     3 { set location [list [expr {[$box xMax] + $offset}] [expr {$pin_y + $shift}]] }
   }
   set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_$suffix]
-  set buffer_net [odb::dbNet_create $block ${name}_$suffix]
+  # a net may not share its name with a cell, or the netlist cannot be read
+  set buffer_net [odb::dbNet_create $block ${name}_${suffix}_net]
   $buffer_net setSigType CLOCK
   [$buffer findITerm X] connect $buffer_net
   $buffer setLocation {*}$location
