@@ -31,3 +31,11 @@ signoff_xcorr_top_5,xcorr_top,whole sign-off,0.068,0.000,0.050,,0,722450
 signoff_xcorr_top_6,xcorr_top,whole sign-off (failed exceptions),1.083,0.000,0.092,,0,710390
 signoff_xcorr_part_7,xcorr_part,whole sign-off,0.934,0.000,0.097,,0,613075
 signoff_xcorr_top_7,xcorr_top,whole sign-off,0.675,0.000,0.083,,0,705647
+strip_540_channels_open,xcorr_top,global route (trial netlist),1.076,0.000,0.100,195,,
+strip_491_channels_open,xcorr_top,global route (trial netlist),1.022,0.000,0.100,380,,
+strip_450_channels_open,xcorr_top,global route (trial netlist),1.092,0.000,0.100,511,,
+strip_540_channels_blocked,xcorr_top,global route (trial netlist),1.181,0.000,0.100,104,,
+strip_491_channels_blocked,xcorr_top,global route (trial netlist),1.008,0.000,0.100,99,,
+strip_450_channels_blocked,xcorr_top,global route (trial netlist),1.034,0.000,0.100,599,,
+release_1_2_pass_1,xcorr_part,whole sign-off (open: mutants),0.723,0.000,0.083,1,0,550507
+release_1_2_pass_1,xcorr_top,whole sign-off (open: levels),1.347,0.000,0.085,549,0,666959
