@@ -70,6 +70,14 @@ load_ff = 20
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
+# memory faults forced on the partitions' macro models, which the design's own
+# bench may not reach; the collar's compare path shows only with a fault
+[[extra_bench]]
+top = "xcorr_fault_tb"
+files = ["rtl/xcorr_reset_bypass.sv", "rtl/xcorr_reset_sync.sv", "rtl/xcorr_clock_div.sv", "rtl/xcorr_axi_slave.sv", "rtl/xcorr_bridge.sv", "rtl/xcorr_regs.sv", "rtl/xcorr_mbist.sv", "rtl/xcorr_control.sv", "rtl/xcorr_ingress.sv", "rtl/xcorr_time_base.sv", "rtl/xcorr_doppler.sv", "rtl/xcorr_relay.sv", "rtl/xcorr_part_port.sv", "rtl/xcorr_magnitude.sv", "rtl/xcorr_mag_store.sv", "rtl/xcorr_peak_search.sv", "rtl/xcorr_report.sv", "rtl/xcorr_top.sv",
+  "tb/xcorr_fault_tb.sv"]
+plusargs = ["+test=mbist_fault"]
+
 [[coverage.exclude]]
 module = "xcorr_sine_rom"
 text = ["default: quarter = 16'd0;"]
