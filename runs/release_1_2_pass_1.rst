@@ -362,5 +362,17 @@ What failed or is open, with its cause
   the port copies of the samples and the sample-rate registers were not
   gated. The top's own cells fell from 27.3 to 9.3 mW.
 
+Whole runs again with the fault bench
+=====================================
+
+After the pass the partition's configuration took the top's fault bench as an
+extra bench (``d848a22``), and its pending row was removed. Both whole runs
+were repeated on the same layouts with ``--record``: the partition gave
+SIGNOFF PASS (29 passed) in 20 minutes and the top SIGNOFF PASS (30 passed)
+in 20 minutes. Only the mutant figures moved: the partition's whole run now
+catches 26 of 30 and 17 of 20, and 83.3% and 80.0% by the own bench alone,
+so at a release the partition's ``all`` draw is still under its bar of 85%.
+Every other figure in the table above is unchanged.
+
 Not run in this pass: ``signoff run --release``, ``make handoff``, the
 stricter antenna deck and the kit's extra DRC rules.

@@ -39,3 +39,5 @@ strip_491_channels_blocked,xcorr_top,global route (trial netlist),1.008,0.000,0.
 strip_450_channels_blocked,xcorr_top,global route (trial netlist),1.034,0.000,0.100,599,,
 release_1_2_pass_1,xcorr_part,whole sign-off (open: mutants),0.723,0.000,0.083,1,0,550507
 release_1_2_pass_1,xcorr_top,whole sign-off (open: levels),1.347,0.000,0.085,549,0,666959
+release_1_2_pass_1_fault_bench,xcorr_part,whole sign-off,0.723,0.000,0.083,1,0,550507
+release_1_2_pass_1_fault_bench,xcorr_top,whole sign-off,1.347,0.000,0.085,549,0,666959
