@@ -42,8 +42,8 @@ uncertainty_ns = [0.05, 1.2]
 optional = true
 
 # outline at RTL freeze: 52% utilization of the frozen netlist on a 1.5:1 core,
-# 1,148.16 x 1,716.12 um with its margins
+# 1,112.64 x 1,663.20 um with its margins
 
 [[goal]]
 figure = "die_area_um2"
-max = 1971000
+max = 1851000

@@ -110,8 +110,8 @@ figure = "bench_ingress_msps"
 min = 32.0
 
 # outline at RTL freeze: four partition outlines in a row with 40 um channels,
-# the strip of top logic and the ring margins, 4,834.56 x 2,400.30 um
+# the strip of top logic and the ring margins, 4,692.48 x 2,275.56 um
 
 [[goal]]
 figure = "die_area_um2"
-max = 11605000
+max = 10679000
