@@ -33,17 +33,22 @@ proc bterm_net {block name} {
 }
 
 # The clock domain of a register is the first instance on the way back to the
-# clock port that matches a domain's pattern, else the default one.
-proc clock_domain {iterm} {
+# clock port that matches a domain's pattern, else the default one. Its group
+# is the first clock gate on that way, or the domain itself where none is.
+proc clock_group {iterm} {
   global scan_domains
+  set gate ""
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} { break }
     set inst [$driver getInst]
     foreach {domain pattern} $scan_domains {
-      if {[string match $pattern [$inst getName]]} { return $domain }
+      if {[string match $pattern [$inst getName]]} {
+        return [list $domain [expr {$gate eq "" ? $domain : $gate}]]
+      }
     }
+    if {$gate eq "" && [$inst findITerm GCLK] ne "NULL"} { set gate [$inst getName] }
     set next NULL
     foreach input {CLK A} {
       set pin [$inst findITerm $input]
@@ -51,7 +56,7 @@ proc clock_domain {iterm} {
     }
     set net $next
   }
-  return clk
+  return [list clk [expr {$gate eq "" ? "clk" : $gate}]]
 }
 
 # lockup latch after a chain's launching register, open while its clock is low
@@ -99,70 +104,103 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [center $inst] x y
-  lappend registers [list $inst [clock_domain [$inst findITerm CLK]] $x $y]
+  lassign [clock_group [$inst findITerm CLK]] domain group
+  lappend registers [list $inst $domain $x $y $group]
 }
 
-# east to west, the extra domains first, cut into balanced chains
-set domains [concat [dict keys $scan_domains] clk]
-set ordered {}
-foreach domain $domains {
-  set members [lsearch -all -inline -index 1 -exact $registers $domain]
-  lappend ordered {*}[lsort -integer -decreasing -index 2 $members]
-}
-set total [llength $ordered]
-set chains {}
-set first 0
-for {set chain [expr {$scan_chains - 1}]} {$chain >= 0} {incr chain -1} {
-  set size [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
-  dict set chains $chain [lrange $ordered $first [expr {$first + $size - 1}]]
-  incr first $size
-}
-
-# Each chain climbs its western half and comes down its eastern one, in bands
-# swept east and west in turn, so that it starts and ends near the south edge.
-proc sweep {members band up} {
+# Each chain passes the registers of one clock gate in a row where it can,
+# since gates clock their registers at different times and a shift path
+# between two of them needs hold cells. The registers of a gate are cut into
+# tiles, and the walk goes on to the nearest tile, with a penalty for a tile of
+# another gate. Each tile is swept in rows, east and west in turn, from its
+# corner nearest the walk.
+proc sweep {members band from_south from_west} {
   set rows {}
   foreach member $members {
     dict lappend rows [expr {int([lindex $member 3] / $band)}] $member
   }
   set sequence {}
-  set east 0
-  foreach row [lsort -integer -increasing [dict keys $rows]] {
-    set direction [expr {$east ? "-decreasing" : "-increasing"}]
-    lappend sequence {*}[lsort -integer $direction -index 2 [dict get $rows $row]]
-    set east [expr {!$east}]
+  set west $from_west
+  foreach row [lsort -integer [expr {$from_south ? "-increasing" : "-decreasing"}] [dict keys $rows]] {
+    lappend sequence {*}[lsort -integer [expr {$west ? "-increasing" : "-decreasing"}] -index 2 [dict get $rows $row]]
+    set west [expr {!$west}]
   }
-  if {!$up} { set sequence [lreverse $sequence] }
   return $sequence
 }
 
 set band [expr {round($scan_band * $dbu)}]
+set tile [expr {round($scan_tile * $dbu)}]
+set penalty [expr {round($scan_gate_penalty * $dbu)}]
+set domains [concat [dict keys $scan_domains] clk]
+set core [$block getCoreArea]
+set here [list [$core xMax] [$core yMin]]
+set ordered {}
+foreach domain $domains {
+  set tiles {}
+  foreach member [lsearch -all -inline -index 1 -exact $registers $domain] {
+    lassign $member inst member_domain x y group
+    dict lappend tiles [list $group [expr {$x / $tile}] [expr {$y / $tile}]] $member
+  }
+  set corners {}
+  dict for {key members} $tiles {
+    set xs [lmap member $members {lindex $member 2}]
+    set ys [lmap member $members {lindex $member 3}]
+    dict set corners $key [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+  set group ""
+  while {[dict size $tiles]} {
+    set best {}
+    lassign $here here_x here_y
+    dict for {key box} $corners {
+      lassign $box x0 y0 x1 y1
+      set cost [expr {[lindex $key 0] eq $group ? 0 : $penalty}]
+      foreach {from_west from_south x y} [list 1 1 $x0 $y0 0 1 $x1 $y0 1 0 $x0 $y1 0 0 $x1 $y1] {
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y) + $cost}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $key $from_south $from_west]
+        }
+      }
+    }
+    lassign $best distance key from_south from_west
+    set sequence [sweep [dict get $tiles $key] $band $from_south $from_west]
+    lappend ordered {*}$sequence
+    set here [lrange [lindex $sequence end] 2 3]
+    set group [lindex $key 0]
+    dict unset tiles $key
+    dict unset corners $key
+  }
+}
+
+# cut into balanced chains
+set total [llength $ordered]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set size [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+  dict set chains $chain [lrange $ordered $first [expr {$first + $size - 1}]]
+  incr first $size
+}
+
 set report [open $out/scan_chains.rpt w]
 set listing [open $out/scan_chains.txt w]
 foreach chain [lsort -integer [dict keys $chains]] {
-  set sequence {}
-  foreach domain $domains {
-    set members [lsearch -all -inline -index 1 -exact [dict get $chains $chain] $domain]
-    if {[llength $members] == 0} { continue }
-    set members [lsort -integer -index 2 $members]
-    set half [expr {[llength $members] / 2}]
-    lappend sequence {*}[sweep [lrange $members 0 [expr {$half - 1}]] $band 1]
-    lappend sequence {*}[sweep [lrange $members $half end] $band 0]
-  }
+  set sequence [dict get $chains $chain]
 
-  # stitch, with a lockup wherever the domain changes
+  # stitch, with a lockup wherever the clock gate or domain changes, placed
+  # beside the launching register so that it stays on that register's leaf
   set net [bterm_net $block "scan_in\[$chain\]"]
-  set domain ""
+  set group ""
   set previous NULL
   set length 0
   set start [[$block findBTerm "scan_in\[$chain\]"] getBBox]
   set last_x [expr {([$start xMin] + [$start xMax]) / 2}]
   set last_y [expr {([$start yMin] + [$start yMax]) / 2}]
   foreach member $sequence {
-    lassign $member inst member_domain x y
+    lassign $member inst member_domain x y member_group
     set scan_in_pin [$inst findITerm SCD]
-    if {$domain ne "" && $member_domain ne $domain} {
-      set net [add_lockup $net $scan_in_pin [[$previous findITerm CLK] getNet] $x $y]
+    if {$group ne "" && $member_group ne $group} {
+      set net [add_lockup $net $scan_in_pin [[$previous findITerm CLK] getNet] $last_x $last_y]
       puts $listing "$chain lockup"
     }
     $scan_in_pin disconnect
@@ -171,7 +209,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set last_x $x
     set last_y $y
     set net [[$inst findITerm Q] getNet]
-    set domain $member_domain
+    set group $member_group
     set previous $inst
     puts $listing "$chain [$inst getName]"
   }

@@ -47,10 +47,13 @@ set sram_metal5_pitch 25.2
 set topmetal1_width 8.0
 set topmetal1_pitch 80.0
 
-# scan, eight chains balanced by count and cut east to west
+# scan, eight chains balanced by count, walked clock gate by clock gate in
+# tiles of 150 um, a tile of another gate counting 300 um further
 set scan_enable scan_en
 set scan_chains 8
 set scan_band 15.12
+set scan_tile 150.0
+set scan_gate_penalty 300.0
 set scan_domains {}
 set scan_keep_out {}
 set scan_partitions {}

@@ -75,10 +75,13 @@ set tap_pair_offset 20.0
 set tap_clearance 5.0
 set taps_per_rail 6
 
-# scan, eight chains balanced by count and cut east to west
+# scan, eight chains balanced by count, walked clock gate by clock gate in
+# tiles of 150 um, a tile of another gate counting 300 um further
 set scan_enable scan_en
 set scan_chains 8
 set scan_band 15.12
+set scan_tile 150.0
+set scan_gate_penalty 300.0
 set scan_domains {axi_clk *u_clock_div.u_gate*}
 set scan_keep_out {*_reset.stage1* *_reset.stage2*}
 set scan_partitions {u_part0 u_part1 u_part2 u_part3}
@@ -88,7 +91,9 @@ set held_ports {scan_en test_mode mbist_en}
 # partitions along the strip
 set place_density 0.5
 set signal_layers Metal2-TopMetal1
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3, which carries the horizontal wires under the partitions to the
+# four port units, keeps more of its tracks than in the partition
+set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # clock tree, with leaves of 8 for the kit's fanout limit
 set clock_port_name clk
