@@ -33,3 +33,14 @@ power-survey:
 	$(PYTHON) scripts/power_survey.py $(SURVEY_BUILD)/signoff/xcorr_top/power/instances.tsv \
 	  $(SURVEY_BUILD)/xcorr_top/final.def $(SURVEY_BUILD)/xcorr_top/synth.v \
 	  --block xcorr_part=$(SURVEY_BUILD)/signoff/xcorr_part/power/instances.tsv > $(SURVEY_WORK)/power_xcorr_top.rst
+
+# hold cells of each level after the tree, global route and the ECO stage, by
+# unit and kind of the endpoint that they pad
+HOLD_STAGES := 5_cts 6_1_groute final
+.PHONY: hold-cells
+hold-cells:
+	mkdir -p $(SURVEY_WORK)
+	$(foreach level,xcorr_part xcorr_top,$(foreach stage,$(HOLD_STAGES),DB=$(SURVEY_BUILD)/$(level)/$(stage).odb \
+	  REPORT=$(SURVEY_WORK)/hold_cells_$(level)_$(stage).txt $(PNR) scripts/hold_cells.tcl \
+	  > $(SURVEY_WORK)/hold_cells_$(level)_$(stage).log 2>&1 &&)) true
+	head -n 1 $(SURVEY_WORK)/hold_cells_*.txt
