@@ -330,6 +330,34 @@ foreach net [lsort -unique $trunk] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# The port budgets count from the mean of all registers, partitions' included,
+# which only flat timing sees. The registers of the AXI slave and the report
+# stream are clocked up to 0.2 ns ahead of that mean at the fast corner, so a
+# delay cell ahead of each listed output's buffer keeps their hold.
+foreach pattern $port_hold_outputs {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} { continue }
+    set buffer [driver_of [$bterm getNet]]
+    if {$buffer eq "NULL"} { continue }
+    set input [[$buffer getInst] findITerm A]
+    set name [$bterm getName]
+    regsub -all {[][]} $name _ name
+    set delay [odb::dbInst_create $block [$db findMaster $port_hold_cell] ${name}_hold_delay]
+    set delay_net [odb::dbNet_create $block ${name}_hold_delay_net]
+    [$delay findITerm A] connect [$input getNet]
+    set kept [[$buffer getInst] isDoNotTouch]
+    [$buffer getInst] setDoNotTouch 0
+    $input disconnect
+    $input connect $delay_net
+    [$buffer getInst] setDoNotTouch $kept
+    [$delay findITerm X] connect $delay_net
+    $delay setLocation {*}[[$buffer getInst] getLocation]
+    $delay setPlacementStatus PLACED
+    set_dont_touch [get_cells [$delay getName]]
+  }
+}
+detailed_placement
+
 source flow/timing.tcl
 
 estimate_parasitics -placement

@@ -87,6 +87,8 @@ set sram_candidates 24
 # timing repair after the tree
 set setup_margin 0.1
 set hold_margin 0.1
+set port_hold_cell sg13g2_dlygate4sd1_1
+set port_hold_outputs {}
 
 # routing, with no margin on slew and load at global route, since the
 # partition met sign-off's limits without one

@@ -121,6 +121,10 @@ set sram_candidates 24
 # timing repair after the tree
 set setup_margin 0.1
 set hold_margin 0.1
+# outputs with a delay cell for their hold against the mean of all registers
+set port_hold_cell sg13g2_dlygate4sd1_1
+set port_hold_outputs {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid
+  s_axi_rdata* s_axi_rresp* rpt_valid rpt_data*}
 
 # routing, with slew and load kept 15% under their limits at global route,
 # because sign-off extracts the slow corner at maximum RC, about 11% above
