@@ -88,6 +88,7 @@ module xcorr_correlator #(
   logic signed [15:0] front_i;
   logic signed [15:0] front_q;
   logic [7:0]         carrier_phase;
+  logic               front_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,19 +100,25 @@ module xcorr_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (smp_valid) begin
-      front_i <= smp_i;
-      front_q <= smp_q;
-    end
+  xcorr_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (smp_valid),
+    .test_enable (test_mode),
+    .gated_clk   (front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    front_i <= smp_i;
+    front_q <= smp_q;
   end
 
   xcorr_nco u_nco (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .advance (smp_valid),
-    .freq    (nco_freq),
-    .phase   (carrier_phase)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .advance   (smp_valid),
+    .freq      (nco_freq),
+    .phase     (carrier_phase)
   );
 
   logic               mixed_valid;
@@ -154,12 +161,21 @@ module xcorr_correlator #(
 
   // Slots are counted modulo 1024 so that a start slot pushed a little ahead
   // of the write pointer is not mistaken for one almost a whole ring behind.
-  logic [9:0] written;
+  // The gate stays open while rst_n is low, as in the decimator.
+  logic [9:0]  written;
+  logic        write_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  xcorr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (decimated_valid || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
-    end else if (decimated_valid) begin
+    end else begin
       written <= written + 10'd1;
     end
   end
@@ -484,14 +500,8 @@ module xcorr_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decimated_valid) begin
-      ring_din <= {decimated_i, decimated_q};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ring_word <= ring_dout;
+  always_ff @(posedge write_clk) begin
+    ring_din <= {decimated_i, decimated_q};
   end
 
   // lane tokens: command, macro, read data, accumulate
@@ -523,6 +533,20 @@ module xcorr_correlator #(
         token_step <= '0;
       end
     end
+  end
+
+  // ring read data, in the cycle after each read
+  logic ring_word_clk;
+
+  xcorr_clock_gate u_ring_word_gate (
+    .clk         (clk),
+    .enable      (token_valid[1] && !token_zero[1]),
+    .test_enable (test_mode),
+    .gated_clk   (ring_word_clk)
+  );
+
+  always_ff @(posedge ring_word_clk) begin
+    ring_word <= ring_dout;
   end
 
   // lanes
