@@ -1,6 +1,7 @@
 module xcorr_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        mbist_active,
   input  logic [3:0]  room,
 
@@ -29,7 +30,17 @@ module xcorr_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // samples taken only when accepted
+  logic sample_clk;
+
+  xcorr_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_ready),
+    .test_enable (test_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     sample_i <= in_i;
     sample_q <= in_q;
   end

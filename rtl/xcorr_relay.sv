@@ -38,7 +38,16 @@ module xcorr_relay #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sample_clk;
+
+  xcorr_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (smp_valid_in),
+    .test_enable (test_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     smp_i <= smp_i_in;
     smp_q <= smp_q_in;
   end

@@ -162,6 +162,7 @@ module xcorr_top (
   xcorr_ingress u_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .mbist_active (mbist_active),
     .room         (room),
     .in_valid     (in_valid),
