@@ -213,7 +213,6 @@ module xcorr_correlator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_iseg <= '0;
       have_last_iseg <= 1'b0;
       sts_overflow <= 1'b0;
       sts_order <= 1'b0;
@@ -221,9 +220,25 @@ module xcorr_correlator #(
       sts_overflow <= queue_overflow;
       sts_order <= dop_valid && !order_ok;
       if (dop_valid) begin
-        last_iseg <= dop_iseg;
         have_last_iseg <= 1'b1;
       end
+    end
+  end
+
+  logic iseg_clk;
+
+  xcorr_clock_gate u_iseg_gate (
+    .clk         (clk),
+    .enable      (dop_valid),
+    .test_enable (test_mode),
+    .gated_clk   (iseg_clk)
+  );
+
+  always_ff @(posedge iseg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_iseg <= '0;
+    end else begin
+      last_iseg <= dop_iseg;
     end
   end
 
@@ -280,6 +295,8 @@ module xcorr_correlator #(
   logic       read_step;
   logic       read_last;
   logic       issue;
+  logic       pass_end;
+  logic       pass_clk;
   logic       buffer_free;
   logic       copy;
   logic       copy_last;
@@ -291,6 +308,7 @@ module xcorr_correlator #(
   assign read_step = read_index >= 8'(LANES - 1);
   assign read_last = read_index == 8'(LAST_READ);
   assign issue = issuing && (read_zero || !decimated_valid);
+  assign pass_end = issue && read_last && !realign;
   assign buffer_free = !pass_valid || pass_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -299,13 +317,8 @@ module xcorr_correlator #(
       issuing <= 1'b0;
       waiting <= 1'b0;
       uncopied <= 1'b0;
-      pass_index <= '0;
-      lag0 <= '0;
       read_index <= '0;
       step_index <= '0;
-      done_lag0 <= '0;
-      done_seg_first <= 1'b0;
-      done_seg_last <= 1'b0;
     end else if (realign) begin
       segment_busy <= 1'b0;
       issuing <= 1'b0;
@@ -315,8 +328,6 @@ module xcorr_correlator #(
       if (segment_start) begin
         segment_busy <= 1'b1;
         issuing <= 1'b1;
-        pass_index <= '0;
-        lag0 <= '0;
         read_index <= '0;
         step_index <= '0;
       end
@@ -340,14 +351,9 @@ module xcorr_correlator #(
       // first step.
       if (issue && read_last) begin
         uncopied <= 1'b1;
-        done_lag0 <= lag0;
-        done_seg_first <= pass_index == '0;
-        done_seg_last <= pass_index == 5'(PASSES - 1);
         if (pass_index == 5'(PASSES - 1)) begin
           issuing <= 1'b0;
         end else begin
-          pass_index <= pass_index + 5'd1;
-          lag0 <= lag0 + 9'(LANES);
           read_index <= '0;
           step_index <= '0;
           issuing <= buffer_free;
@@ -362,6 +368,35 @@ module xcorr_correlator #(
     end
   end
 
+  // pass counters, at a segment's start and at the end of each pass
+  xcorr_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (segment_start || pass_end),
+    .test_enable (test_mode),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_index <= '0;
+      lag0 <= '0;
+      done_lag0 <= '0;
+      done_seg_first <= 1'b0;
+      done_seg_last <= 1'b0;
+    end else if (segment_start) begin
+      pass_index <= '0;
+      lag0 <= '0;
+    end else begin
+      done_lag0 <= lag0;
+      done_seg_first <= pass_index == '0;
+      done_seg_last <= pass_index == 5'(PASSES - 1);
+      if (pass_index != 5'(PASSES - 1)) begin
+        pass_index <= pass_index + 5'd1;
+        lag0 <= lag0 + 9'(LANES);
+      end
+    end
+  end
+
   // template chips
   logic        fetch;
   logic [2:0]  fetch_word;
@@ -369,6 +404,10 @@ module xcorr_correlator #(
   logic [15:0] chips;
   logic [15:0] chips_next;
   logic        chip;
+  logic        chips_load;
+  logic        next_load;
+  logic        chips_clk;
+  logic        next_clk;
 
   always_comb begin
     fetch = 1'b0;
@@ -399,36 +438,52 @@ module xcorr_correlator #(
   logic [2:0]  fetch_current_pipe;
   logic [2:0]  host_pipe;
   logic [15:0] tpl_word;
+  logic        host_clk;
+  logic        address_clk;
+  logic        din_clk;
+  logic        word_clk;
 
   assign host_issue = host_pending && !fetch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
-      host_we <= 1'b0;
-      host_addr <= '0;
     end else if (tpl_req) begin
       host_pending <= 1'b1;
-      host_we <= tpl_we;
-      host_addr <= tpl_addr;
     end else if (host_issue) begin
       host_pending <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tpl_req) begin
-      host_wdata <= tpl_wdata;
-      host_bm <= tpl_bm;
+  // host request, held from tpl_req until it is issued
+  xcorr_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (tpl_req),
+    .test_enable (test_mode),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_we <= 1'b0;
+      host_addr <= '0;
+    end else begin
+      host_we <= tpl_we;
+      host_addr <= tpl_addr;
     end
   end
 
+  always_ff @(posedge host_clk) begin
+    host_wdata <= tpl_wdata;
+    host_bm <= tpl_bm;
+  end
+
+  // macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tpl_men <= 1'b0;
       tpl_wen <= 1'b0;
       tpl_ren <= 1'b0;
-      tpl_mem_addr <= '0;
       fetch_pipe <= '0;
       fetch_current_pipe <= '0;
       host_pipe <= '0;
@@ -436,41 +491,82 @@ module xcorr_correlator #(
       tpl_men <= fetch || host_issue;
       tpl_wen <= host_issue && host_we;
       tpl_ren <= fetch || host_issue && !host_we;
-      if (fetch) begin
-        tpl_mem_addr <= {segment_tseg, fetch_word};
-      end else if (host_issue) begin
-        tpl_mem_addr <= host_addr;
-      end
       fetch_pipe <= {fetch_pipe[1:0], fetch};
       fetch_current_pipe <= {fetch_current_pipe[1:0], fetch_to_current};
       host_pipe <= {host_pipe[1:0], host_issue};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (host_issue) begin
-      tpl_din <= host_wdata;
-      tpl_mem_bm <= host_bm;
+  xcorr_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (fetch || host_issue),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tpl_mem_addr <= '0;
+    end else if (fetch) begin
+      tpl_mem_addr <= {segment_tseg, fetch_word};
+    end else begin
+      tpl_mem_addr <= host_addr;
     end
   end
 
-  // read data is taken straight from the macro, with no logic before the flop
-  always_ff @(posedge clk) begin
+  xcorr_clock_gate u_din_gate (
+    .clk         (clk),
+    .enable      (host_issue),
+    .test_enable (test_mode),
+    .gated_clk   (din_clk)
+  );
+
+  always_ff @(posedge din_clk) begin
+    tpl_din <= host_wdata;
+    tpl_mem_bm <= host_bm;
+  end
+
+  // Read data is taken straight from the macro, with no logic before the
+  // flop, in the cycle after each access.
+  xcorr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (fetch_pipe[1] || host_pipe[1]),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     tpl_word <= tpl_dout;
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_pipe[2] && fetch_current_pipe[2]) begin
+  // chips shift at each step and reload from the fetched words
+  assign chips_load = fetch_pipe[2] && fetch_current_pipe[2];
+  assign next_load = fetch_pipe[2] && !fetch_current_pipe[2];
+
+  xcorr_clock_gate u_chips_gate (
+    .clk         (clk),
+    .enable      (chips_load || issue && read_step),
+    .test_enable (test_mode),
+    .gated_clk   (chips_clk)
+  );
+
+  always_ff @(posedge chips_clk) begin
+    if (chips_load) begin
       chips <= tpl_word;
-    end else if (issue && read_step) begin
+    end else begin
       chips <= step_index[3:0] == 4'hf ? chips_next : chips >> 1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_pipe[2] && !fetch_current_pipe[2]) begin
-      chips_next <= tpl_word;
-    end
+  xcorr_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (test_mode),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    chips_next <= tpl_word;
   end
 
   assign tpl_ack = host_pipe[2];
