@@ -91,7 +91,17 @@ module xcorr_part_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // samples, used by the partition only with smp_valid
+  logic sample_clk;
+
+  xcorr_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (smp_valid_in),
+    .test_enable (test_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     part_smp_i <= smp_i_in;
     part_smp_q <= smp_q_in;
   end
