@@ -453,3 +453,155 @@ The targets of release 1.2, from these figures:
 
 Not checked here: glitch power, which the activity (a run without cell delays)
 does not hold, and the SRAMs' internal power beyond their Liberty.
+
+Clock enables at the sample rate, in the correlator and at the ports
+=====================================================================
+
+The survey of release 1.2's first layouts (19.59 mW a partition) still showed
+registers clocked in every cycle that take new data in few of them: the NCO,
+the front end and the ring registers at the sample rate, the correlator's
+template host registers, read data and pass counters, and the copies of the
+samples on their way from the ingress to the partitions. Each group of
+registers that loads on one strobe now has one clock gate, with that strobe
+as its enable, and loads only through it. The gates of registers whose reset
+value is used (the NCO phase and the write slot count) stay open while
+``rst_n`` is low, as in the decimator. Every gate takes ``test_mode`` on its
+test enable. No port, register, mode or result changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - registers
+     - count
+     - enable
+   * - sample rate, partition
+     - ``u_nco`` lower phase, carry and frequency copy
+     - 33
+     - ``advance``, the sample valid
+   * -
+     - ``u_nco`` upper phase
+     - 16
+     - ``advance_delayed``
+   * -
+     - ``front_i``, ``front_q``
+     - 32
+     - ``smp_valid``
+   * -
+     - ``written``, ``ring_din``
+     - 42
+     - ``decimated_valid``
+   * -
+     - ``ring_word``
+     - 32
+     - a ring read returning (``token_valid[1]`` without ``token_zero[1]``)
+   * - sample rate, top
+     - ``u_ingress`` samples
+     - 32
+     - ``in_valid`` and ``in_ready``
+   * -
+     - ``u_relay`` samples
+     - 32
+     - ``smp_valid_in``
+   * - correlator
+     - ``host_we``, ``host_addr``, ``host_wdata``, ``host_bm``
+     - 42
+     - ``tpl_req``
+   * -
+     - ``tpl_mem_addr``
+     - 9
+     - ``fetch`` or ``host_issue``
+   * -
+     - ``tpl_din``, ``tpl_mem_bm``
+     - 32
+     - ``host_issue``
+   * -
+     - ``tpl_word``
+     - 16
+     - a template read returning (``fetch_pipe[1]`` or ``host_pipe[1]``)
+   * -
+     - ``chips``
+     - 16
+     - a chip word loaded or a step issued
+   * -
+     - ``chips_next``
+     - 16
+     - the next chip word loaded
+   * -
+     - ``last_iseg``
+     - 15
+     - ``dop_valid``, the announcement
+   * -
+     - ``pass_index``, ``lag0``, ``done_lag0``, ``done_seg_last``
+     - 23
+     - ``segment_start`` or the last read of a pass
+   * - port copies
+     - ``g_port`` samples, each partition
+     - 32
+     - ``smp_valid_in``
+
+The counts are those of the partition's netlist and of the top's RTL. The
+mixer, decimator and lanes were looked at and left as they are. Their data
+registers are already gated at their work (the lanes shift in 81% of cycles
+and accumulate in 75%), and what is still clocked in every cycle there is the
+valid and mark pipelines, about 20 registers with no enable of their own.
+
+Power of the partition
+----------------------
+
+After the change the partition was laid out again from its RTL (``make
+final-part THREADS=4``), and ``signoff run signoff/xcorr_part.toml --only
+power`` gave 18.289 mW at the workload, against 19.589 mW on the first
+layouts of release 1.2. The unit tables were taken from that run's
+per-instance table by ``scripts/power_survey.py``. Rows that moved by more
+than 0.02 mW, in mW:
+
+===================== ====== ======
+unit                  before  after
+===================== ====== ======
+correlator             4.412  3.583
+NCO                    0.333  0.140
+port registers         0.239  0.137
+clock tree, shared     1.290  1.117
+lanes                  7.471  7.391
+CIC                    0.903  0.874
+mixer                  1.226  1.267
+rotate and accumulate  3.044  3.130
+total                 19.589 18.289
+===================== ====== ======
+
+The correlator's registers are clocked in 19.9% of cycles instead of 55.3%,
+and their idle clock pins fall from 1.193 to 0.371 mW. The NCO is clocked in
+28.7% of cycles instead of every cycle. The port registers draw less with no
+change of their own, because the top now holds a partition's sample inputs
+between valid samples, so they toggle less. The rotate-and-accumulate unit and
+the mixer rose with the new clock tree and repair buffers (the rotation's tree
+and gates from 0.228 to 0.310 mW), not from their registers, whose clocking
+is the same.
+
+The partition has 22,415 cells at synthesis against 22,977 and 27,565 placed
+cells against 28,078, since a gate replaces the hold multiplexer of its
+registers. The top has 20,051 cells at synthesis against 20,084. The layout of
+the new partition met setup with 0.340 ns to spare at the slow corner and hold
+with 0.066 ns at the fast corner by the flow's own reports, and its ECO stage
+added no cells.
+
+With the bench as it stood at commit ``7eef48b`` every run passes at both levels, as does the four-state
+check, and coverage stays at 100% of lines at both levels. The mutant draw
+moved with the new text. The partition keeps 26 of 30 and 17 of 20. Against
+the first pass, a stuck ``segment_busy`` is now caught and an inverted
+``count[2]`` of the descriptor queue survives, which only one random start
+state of a reset case caught before. An inverted announcement condition of
+``have_last_iseg`` takes the place of that of ``last_iseg``. It shows only
+where the first announcement after a reset is not the first segment of an
+integration, which no case sends. The top falls from 27 to 25 of 30, under its bar of 26,
+with 19 of 20 in control logic. Its two new survivors remove the reset of
+``u_relay.smp_valid`` and of the NCO's ``advance_delayed``. Both registers
+copy a valid bit whose source is held clear through the whole minimum reset,
+so no case of that bench can see them, and the logic of neither changed
+here.
+
+Not run with this change: the top's layout and power (they come from the
+integration run), the timing of the ingress gate, whose enable comes from
+``in_valid`` with its 5.5 ns input delay, and a whole sign-off of either
+level. The time base's copy of the samples is still clocked in every cycle.
