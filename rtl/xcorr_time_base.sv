@@ -240,7 +240,17 @@ module xcorr_time_base (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // samples copied only when accepted
+  logic sample_clk;
+
+  xcorr_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     smp_i <= sample_i;
     smp_q <= sample_q;
   end
