@@ -144,11 +144,14 @@ proc hang_buffer {inst pin_name {suffix clock_buffer} {place 0} {master ""}} {
 }
 
 # tree nets by their distance from a target arrival, never one that another
-# hung buffer drives
+# hung buffer drives, nor the clock port's own net: a buffer there loads a
+# partition's clock pin, whose latency inside then depends on the top's driver
+# more than its timing views tell (0.44 ns at the slow corner in one trial)
 proc candidate_nets {root target} {
   global hung_buffers sram_buffer_delay sram_candidates
   set candidates {}
   foreach net [tree_nets $root] {
+    if {[llength [$net getBTerms]]} { continue }
     set driver [driver_of $net]
     if {$driver ne "NULL" && [[$driver getInst] getName] in $hung_buffers} { continue }
     lappend candidates [list $net [expr {abs([net_arrival $net] + $sram_buffer_delay - $target)}]]

@@ -28,6 +28,11 @@ name = "capture"
 sdc = ["constraints/xcorr_part.sdc"]
 vars = { MODE = "capture" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock gates; transparent while their clock is low"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
