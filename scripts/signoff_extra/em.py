@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import functools
 import json
 import os
 import re
@@ -8,6 +9,7 @@ import shlex
 import shutil
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 # 60% of the DC limit at 1.25 times peak current
@@ -17,6 +19,10 @@ PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
 ACTIVITIES = ("workload", "mbist")
 SUPPLY_VOLTS = {"slow_1p08V_125C": 1.08, "typ_1p20V_25C": 1.20, "fast_1p32V_m40C": 1.32}
 DROP_CORNER = "slow_1p08V_125C"
+SRAM_CORNERS = {"slow_1p08V_125C": "slow_1p08V_125C", "typ_1p20V_25C": "typ_1p20V_25C", "fast_1p32V_m40C": "fast_1p32V_m55C"}
+DATASHEET_CORNERS = {"slow_1p08V_125C": "wc_1d08V_125C", "typ_1p20V_25C": "tc_1d20V_25C", "fast_1p32V_m40C": "bc_1d32V_m55C"}
+CONTROL_PINS = ("A_CLK", "A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_BIST_CLK", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN")
+MACROS_EXPECTED = 18
 SOURCE_PITCH = 100.0
 FEED_LAYER = {"xcorr_part": "TopMetal1", "xcorr_top": "TopMetal2"}
 ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -417,6 +423,65 @@ def write_powers(path, powers):
     path.write_text("".join(f"{name} {value:.6e}\n" for name, value in sorted(powers.items())))
 
 
+def split_levels(powers):
+    """The partition's worst copy cell by cell, and the top with each partition as one block."""
+    part = {}
+    top = {}
+    for name, value in powers.items():
+        owner, _, inner = name.partition("/")
+        if owner in PARTITIONS and inner:
+            part[inner] = max(part.get(inner, 0.0), value)
+            top[owner] = top.get(owner, 0.0) + value
+        else:
+            top[name] = value
+    return part, top
+
+
+def level_totals(powers):
+    part, top = split_levels(powers)
+    totals = {owner: 1e3 * top[owner] for owner in PARTITIONS}
+    totals["xcorr_part worst copy"] = 1e3 * sum(part.values())
+    totals["top cells"] = 1e3 * sum(value for name, value in top.items() if name not in PARTITIONS)
+    totals["top with partitions"] = 1e3 * sum(top.values())
+    return part, top, totals
+
+
+def summarize(cells, out, label):
+    """Corner totals, the corner of peak current and each level's power files."""
+    summary = {"corners": {}, "levels": {}, "drop_levels": {}}
+    current = {}
+    for (activity, corner), powers in sorted(cells.items()):
+        total = sum(powers.values())
+        volts = SUPPLY_VOLTS[corner]
+        current[activity, corner] = total / volts
+        summary["corners"][f"{activity} {corner}"] = {"mw": 1e3 * total, "ma": 1e3 * total / volts}
+        print(f"FIGURE {label}_{activity}_{corner}_mw {1e3 * total:.2f}")
+        print(f"FIGURE {label}_{activity}_{corner}_ma {1e3 * total / volts:.2f}")
+        write_powers(out / "flat" / f"{activity}_{corner}.power", powers)
+    corner = max(SUPPLY_VOLTS, key=lambda name: max(current[activity, name] for activity in ACTIVITIES))
+    print(f"peak current at {corner}: {1e3 * max(current[activity, corner] for activity in ACTIVITIES):.1f} mA")
+    summary.update(em_corner=corner, drop_corner=DROP_CORNER, volts=SUPPLY_VOLTS)
+
+    # the runs at the peak corner for current, the workload at the slow corner for drop
+    for activity in ACTIVITIES:
+        part, top, totals = level_totals(cells[activity, corner])
+        write_powers(out / "xcorr_part" / f"{activity}.power", part)
+        write_powers(out / "xcorr_top" / f"{activity}.power", top)
+        summary["levels"][activity] = totals
+        print(f"{activity} at {corner}: partitions {' '.join(f'{totals[owner]:.2f}' for owner in PARTITIONS)} mW, "
+              f"top cells {totals['top cells']:.2f} mW")
+    part, top, totals = level_totals(cells["workload", DROP_CORNER])
+    write_powers(out / "xcorr_part" / f"workload_{DROP_CORNER}.power", part)
+    write_powers(out / "xcorr_top" / f"workload_{DROP_CORNER}.power", top)
+    summary["drop_levels"] = totals
+    print(f"workload at {DROP_CORNER}: partition {totals['xcorr_part worst copy']:.2f} mW at its worst copy, "
+          f"top cells {totals['top cells']:.2f} mW, top with partitions {totals['top with partitions']:.2f} mW")
+    print(f"FIGURE {label}_xcorr_part_mw {totals['xcorr_part worst copy']:.2f}")
+    print(f"FIGURE {label}_xcorr_top_mw {totals['top with partitions']:.2f}")
+    (out / "power.json").write_text(json.dumps(summary, indent=1))
+    return summary
+
+
 def power(args):
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -462,44 +527,11 @@ def power(args):
         if unannotated:
             raise Missing(f"the {activity} dump leaves {unannotated} pins without activity")
 
-    # the corner that draws the most current
     cells = {}
-    current = {}
-    summary = {"corners": {}, "levels": {}}
     for activity in ACTIVITIES:
-        for corner, volts in SUPPLY_VOLTS.items():
+        for corner in SUPPLY_VOLTS:
             cells[activity, corner] = instance_powers(out / f"{activity}_{corner}.json")
-            total = sum(cells[activity, corner].values())
-            current[activity, corner] = total / volts
-            summary["corners"][f"{activity} {corner}"] = {"mw": 1e3 * total, "ma": 1e3 * total / volts}
-            print(f"FIGURE supply_{activity}_{corner}_mw {1e3 * total:.2f}")
-            print(f"FIGURE supply_{activity}_{corner}_ma {1e3 * total / volts:.2f}")
-    corner = max(SUPPLY_VOLTS, key=lambda name: max(current[activity, name] for activity in ACTIVITIES))
-    print(f"peak current at {corner}: {1e3 * max(current[activity, corner] for activity in ACTIVITIES):.1f} mA")
-    summary.update(em_corner=corner, drop_corner=DROP_CORNER, volts=SUPPLY_VOLTS)
-
-    # per level: the partition's worst copy cell by cell, the top with each partition as one block
-    for activity in ACTIVITIES:
-        powers = cells[activity, corner]
-        part = {}
-        top = {}
-        for name, value in powers.items():
-            owner, _, inner = name.partition("/")
-            if owner in PARTITIONS and inner:
-                part[inner] = max(part.get(inner, 0.0), value)
-                top[owner] = top.get(owner, 0.0) + value
-            else:
-                top[name] = value
-        write_powers(out / "xcorr_part" / f"{activity}.power", part)
-        write_powers(out / "xcorr_top" / f"{activity}.power", top)
-        write_powers(out / "flat" / f"{activity}_{corner}.power", powers)
-        summary["levels"][activity] = {owner: 1e3 * top[owner] for owner in PARTITIONS}
-        summary["levels"][activity]["xcorr_part worst copy"] = 1e3 * sum(part.values())
-        summary["levels"][activity]["top cells"] = 1e3 * sum(value for name, value in top.items() if name not in PARTITIONS)
-        print(f"{activity} at {corner}: partitions {' '.join(f'{1e3 * top[owner]:.2f}' for owner in PARTITIONS)} mW, "
-              f"top cells {summary['levels'][activity]['top cells']:.2f} mW")
-    write_powers(out / "flat" / f"workload_{DROP_CORNER}.power", cells["workload", DROP_CORNER])
-    (out / "power.json").write_text(json.dumps(summary, indent=1))
+    summarize(cells, out, "supply")
     return 0
 
 
@@ -516,23 +548,342 @@ def level(args):
     wires = special_wires(args.def_path)
     vias = supply_vias(args.def_path, lef_vias(args.tech_lef))
 
+    # drop at the workload's power at the slow corner, current at the peak corner
     runs = []
-    for activity in ACTIVITIES:
-        source = Path(args.power) / args.level / f"{activity}.power"
+    names = {"workload": f"workload_{DROP_CORNER}"} if args.drop else {activity: activity for activity in ACTIVITIES}
+    if args.drop:
+        corner = DROP_CORNER
+    for run, name in names.items():
+        source = Path(args.power) / args.level / f"{name}.power"
         if not source.is_file():
             raise Missing(f"no cell powers {source}")
-        shutil.copyfile(source, out / f"{activity}.power")
-        runs.append(activity)
+        shutil.copyfile(source, out / f"{run}.power")
+        runs.append(run)
     for net in NETS:
         points = sources(args.level, args.def_path, wires, net)
         for run in runs:
             write_sources(out / f"{run}_{net}.vsrc", points, SUPPLY_VOLTS[corner] if net == "VDD" else 0.0)
         print(f"{net}: {len(points)} feed points on {FEED_LAYER[args.level]}")
-    print(f"corner {corner}, the one that draws the most current")
+    print(f"corner {corner}" + ("" if args.drop else ", the one that draws the most current"))
 
     grid_runs(args.runner, args.def_path, corner, runs, out, args.extra_lefs)
+    if args.drop:
+        return judge_drop(out, corner, args.label or args.level, drop_limit(args))
     print(f"{block_pins(out, wires)} supply pin shapes of blocks")
-    return judge(runs, out, wires, vias, limits, args.level)
+    return judge(runs, out, wires, vias, limits, args.label or args.level)
+
+
+def worst_drop(path, volts, net):
+    """Largest drop at a cell pin, in volts, from the analysis's voltage file."""
+    if not path.is_file():
+        raise Missing(f"no voltages {path}")
+    worst = (0.0, None)
+    with open(path) as handle:
+        rows = csv.reader(handle)
+        header = [name.strip().lower() for name in next(rows)]
+        if header[:1] != ["instance"] or header[-1] != "voltage":
+            raise Missing(f"{path} has the columns {header}")
+        for row in rows:
+            drop = volts - float(row[-1]) if net == "VDD" else float(row[-1])
+            if drop > worst[0]:
+                worst = (drop, f"{row[0]} at ({row[3]}, {row[4]})")
+    return worst
+
+
+def drop_limit(args):
+    if args.limit_pct is not None:
+        return args.limit_pct
+    if not args.limits:
+        raise Missing("no drop limit: give --limits or --limit-pct")
+    with open(args.limits, "rb") as handle:
+        return float(tomllib.load(handle)["limits"]["ir_drop_pct"])
+
+
+def judge_drop(out, corner, label, limit):
+    status = 0
+    volts = SUPPLY_VOLTS[corner]
+    for net in NETS:
+        drop, place = worst_drop(out / f"workload_{net}.voltage.csv", volts, net)
+        percent = 100 * drop / volts
+        print(f"{net}: worst drop {1e3 * drop:.3f} mV at {place}")
+        print(f"FIGURE drop_{label}_{net}_pct {percent:.3f}")
+        if percent > limit:
+            print(f"MISS {net} drops {percent:.3f}%, over {limit}%")
+            status = 1
+    return status
+
+
+def lib_group(text, kind, name):
+    """Body of one Liberty group, such as a pin, with its braces balanced."""
+    match = re.search(rf"\b{kind}\s*\(\s*\"?{re.escape(name)}\"?\s*\)\s*\{{", text)
+    if not match:
+        return None
+    depth = 1
+    for brace in re.finditer(r"[{}]", text[match.end():]):
+        depth += 1 if brace.group() == "{" else -1
+        if depth == 0:
+            return text[match.end():match.end() + brace.start()]
+    raise Missing(f"{kind} {name} is not closed")
+
+
+@functools.lru_cache(maxsize=None)
+def access_energies(path, clock):
+    """Energy of one rising clock edge in pJ for each (enable, write, read), and the leakage in W."""
+    if not Path(path).is_file():
+        raise Missing(f"no SRAM Liberty {path}")
+    text = Path(path).read_text()
+    if "1e-12 * J/toggle" not in text or '"1nW"' not in text:
+        raise Missing(f"{path}: internal power is not in pJ a toggle, or leakage not in nW")
+    pin = lib_group(text, "pin", clock)
+    if pin is None:
+        raise Missing(f"{path} has no pin {clock}")
+    energies = {}
+    for when, rise in re.findall(r'when\s*:\s*"([^"]*)"\s*;\s*rise_power\s*\(\s*"scalar"\s*\)\s*\{\s*values\s*\(\s*"?([-\d.eE+]+)', pin):
+        prefix = "A_BIST_" if clock == "A_BIST_CLK" else "A_"
+        expression = when.replace("!", " not ").replace("&", " and ").replace("|", " or ")
+        for state in range(8):
+            values = {f"{prefix}MEN": bool(state & 4), f"{prefix}WEN": bool(state & 2), f"{prefix}REN": bool(state & 1)}
+            if eval(expression, {"__builtins__": {}}, values):
+                energies[(state >> 2) & 1, (state >> 1) & 1, state & 1] = float(rise)
+    if len(energies) != 8:
+        raise Missing(f"{path}: the states of {clock} cover {len(energies)} of 8 cases")
+    leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([-\d.eE+]+)", text, re.M)
+    if not leakage:
+        raise Missing(f"{path} gives no cell_leakage_power")
+    return energies, 1e-9 * float(leakage.group(1))
+
+
+def datasheet(path, corner):
+    """The kit's datasheet figures at a corner: energy a cycle in pJ and leakage in W."""
+    if not Path(path).is_file():
+        return None
+    text = Path(path).read_text(errors="replace")
+    table = {}
+    for line in text.splitlines():
+        cells = [cell.strip() for cell in line.strip().strip("|").split("|")]
+        if line.startswith("|") and len(cells) > 2:
+            table[cells[0]] = cells[1:]
+    corners = table.get("Power", [])
+    if DATASHEET_CORNERS[corner] not in corners or "Leakage Power" not in table or "Total Typical Power" not in table:
+        return None
+    column = corners.index(DATASHEET_CORNERS[corner])
+    return float(table["Total Typical Power"][column]), 1e-9 * float(table["Leakage Power"][column])
+
+
+def sram_pins(netlist):
+    """Each SRAM instance of a netlist with the nets on its clock and enable pins."""
+    text = Path(netlist).read_text()
+    found = []
+    for master, name, body in re.findall(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+        missing = [pin for pin in CONTROL_PINS if not pins.get(pin)]
+        if missing:
+            raise Missing(f"{netlist}: {name} leaves {' '.join(missing)} open")
+        found.append({"master": master, "name": name.lstrip("\\"), "owner": "",
+                      "pins": {pin: pins[pin] for pin in CONTROL_PINS}})
+    return found
+
+
+def vcd_accesses(path, scope, macros):
+    """Rising clock edges of each macro's port by the state of its enables just before the edge."""
+    scope = scope.split("/")
+    stack = []
+    signals = {}
+    with open(path, "rb") as handle:
+        for line in handle:
+            words = line.decode(errors="replace").split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                stack.append(words[2])
+            elif words[0] == "$upscope":
+                stack.pop()
+            elif words[0] == "$var" and stack[:len(scope)] == scope:
+                owner = "/".join(stack[len(scope):])
+                code, name = words[3], words[4]
+                if words[5].startswith("["):
+                    high, _, low = words[5][1:-1].partition(":")
+                    signals[owner, name] = (code, int(high), int(low or high))
+                else:
+                    signals[owner, name] = (code, None, None)
+            elif words[0] == "$enddefinitions":
+                break
+
+        # each pin as a constant, or as the code of its signal and the bit's place from the right
+        def locate(owner, net):
+            constant = re.fullmatch(r"1'[bh]([01])", net)
+            if constant:
+                return None, constant.group(1).encode()
+            if (owner, net) in signals and signals[owner, net][1] is None:
+                return signals[owner, net][0].encode(), 0
+            bit = re.fullmatch(r"(\S+)\[(\d+)\]", net)
+            if bit and (owner, bit.group(1)) in signals:
+                code, high, low = signals[owner, bit.group(1)]
+                return code.encode(), abs(int(bit.group(2)) - low)
+            raise Missing(f"{path}: no signal {net} in {'/'.join(scope + ([owner] if owner else []))}")
+
+        ports = []
+        for index, macro in enumerate(macros):
+            pins = {pin: locate(macro["owner"], net) for pin, net in macro["pins"].items()}
+            for port, prefix, active in (("functional", "A_", b"0"), ("memory test", "A_BIST_", b"1")):
+                ports.append((index, port, pins[f"{prefix}CLK"], pins["A_BIST_EN"], active,
+                              [pins[f"{prefix}{name}"] for name in ("MEN", "WEN", "REN")]))
+        tracked = {pin[0] for port in ports for pin in [port[2], port[3]] + port[5] if pin[0]}
+        clocks = {}
+        vectors = {code.encode() for code, high, _ in signals.values() if high is not None}
+        for number, port in enumerate(ports):
+            if port[2][0] is None or port[2][0] in vectors:
+                raise Missing(f"{macros[port[0]]['name']} has its clock on a constant or a bit of a vector")
+            clocks.setdefault(port[2][0], []).append(number)
+
+        state = {}
+        changes = {}
+        counts = [{} for _ in ports]
+        edges = [0] * len(ports)
+
+        # a vector's value is extended on the left with 0, or with its first bit where that is x or z
+        def value(pin):
+            code, place = pin
+            if code is None:
+                return place
+            word = state.get(code, b"x")
+            if place < len(word):
+                return word[len(word) - 1 - place:len(word) - place]
+            return word[:1] if word[:1] in (b"x", b"z") else b"0"
+
+        def settle():
+            for code, new in changes.items():
+                if code in clocks and state.get(code) == b"0" and new == b"1":
+                    for number in clocks[code]:
+                        _, _, _, enable, active, controls = ports[number]
+                        edges[number] += 1
+                        if value(enable) != active:
+                            continue
+                        key = tuple(value(pin) for pin in controls)
+                        counts[number][key] = counts[number].get(key, 0) + 1
+            state.update(changes)
+            changes.clear()
+
+        for line in handle:
+            first = line[:1]
+            if first == b"#":
+                settle()
+            elif first in (b"0", b"1", b"x", b"z"):
+                code = line[1:].rstrip()
+                if code in tracked:
+                    changes[code] = first
+            elif first == b"b":
+                word, _, code = line[1:].rstrip().partition(b" ")
+                if code in tracked:
+                    changes[code] = word
+        settle()
+    return ports, counts, edges
+
+
+def sram(args):
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    summary_path = Path(args.power) / "power.json"
+    if not summary_path.is_file():
+        raise Missing(f"no power summary {summary_path}")
+    inner = sram_pins(args.part_netlist)
+    macros = [dict(macro, owner=part) for part in PARTITIONS for macro in inner] + sram_pins(args.top_netlist)
+    part_count = len(inner)
+    print(f"{len(macros)} SRAMs: {part_count} in each partition and {len(macros) - 4 * part_count} at the top")
+    if len(macros) != MACROS_EXPECTED:
+        raise Missing(f"{len(macros)} SRAMs in the netlists, expected {MACROS_EXPECTED}")
+
+    # accesses in each run's window, by port and by the enables at the edge
+    windows = {}
+    accesses = {}
+    for activity, log, vcd, scope in (("workload", args.workload_log, args.workload_vcd, args.workload_scope),
+                                      ("mbist", args.mbist_log, args.mbist_vcd, args.mbist_scope)):
+        found = figures(log)
+        seconds = 1e-9 * (need(found, "activity_to_ns", log) - need(found, "activity_from_ns", log))
+        if not Path(vcd).is_file():
+            raise Missing(f"no dump {vcd}")
+        ports, counts, edges = vcd_accesses(vcd, scope, macros)
+        if min(edges) == 0:
+            raise Missing(f"{vcd}: an SRAM clock never rises")
+        windows[activity] = seconds
+        accesses[activity] = {}
+        for (index, port, *_), count, edge in zip(ports, counts, edges):
+            unknown = sum(number for key, number in count.items() if not all(bit in (b"0", b"1") for bit in key))
+            if unknown:
+                raise Missing(f"{vcd}: {macros[index]['owner']}/{macros[index]['name']} has {unknown} edges "
+                              f"with an unknown enable on its {port} port")
+            states = {tuple(int(bit) for bit in key): number for key, number in count.items()}
+            accesses[activity].setdefault(index, {})[port] = {"edges": edge, "states": states}
+        print(f"{activity}: {1e9 * seconds:.1f} ns, {max(edges)} clock edges at the SRAMs")
+
+    # one energy per rising edge with the macro enabled, and the leakage, at each corner
+    baseline = {}
+    cells = {}
+    table = []
+    for activity in ACTIVITIES:
+        for corner in SUPPLY_VOLTS:
+            source = Path(args.power) / "flat" / f"{activity}_{corner}.power"
+            if not source.is_file():
+                raise Missing(f"no cell powers {source}")
+            powers = {}
+            for line in source.read_text().splitlines():
+                name, power = line.rsplit(" ", 1)
+                powers[name] = float(power)
+            baseline[activity, corner] = dict(powers)
+            for index, macro in enumerate(macros):
+                label = f"{macro['owner']}/{macro['name']}" if macro["owner"] else macro["name"]
+                if label not in powers:
+                    raise Missing(f"{source} has no power for {label}")
+                library = Path(args.sram_libs) / f"{macro['master']}_{SRAM_CORNERS[corner]}.lib"
+                energy = 0.0
+                counted = {"reads": 0, "writes": 0, "both": 0, "idle": 0}
+                for port, clock in (("functional", "A_CLK"), ("memory test", "A_BIST_CLK")):
+                    energies, leakage = access_energies(library, clock)
+                    for (enable, write, read), number in accesses[activity][index][port]["states"].items():
+                        if enable:
+                            energy += number * energies[1, write, read]
+                            counted["both" if write and read else "writes" if write else "reads" if read else "idle"] += number
+                powers[label] = args.scale * (1e-12 * energy / windows[activity] + leakage)
+                energies, leakage = access_energies(library, "A_CLK")
+                sheet = datasheet(Path(args.sram_libs).parent / "doc" / f"{macro['master']}.txt", corner)
+                table.append({"activity": activity, "corner": corner, "macro": label, "master": macro["master"], **counted,
+                              "per_second": sum(counted.values()) / windows[activity], "liberty_w": baseline[activity, corner][label],
+                              "access_w": powers[label], "leakage_w": leakage, "read_pj": energies[1, 0, 1],
+                              "write_pj": energies[1, 1, 0], "datasheet": sheet,
+                              "datasheet_w": sheet and 1e-12 * sheet[0] * sum(counted.values()) / windows[activity] + sheet[1]})
+            cells[activity, corner] = powers
+
+    # by macro at the drop corner, and the totals both ways
+    print(f"SRAMs at the workload, {DROP_CORNER}, each access at its Liberty energy"
+          + (f", every SRAM's current times {args.scale}" if args.scale != 1 else ""))
+    print("macro  reads  writes  read and write  enabled idle  accesses a us  read pJ  write pJ  Liberty model mW  per access mW")
+    for row in table:
+        if row["activity"] == "workload" and row["corner"] == DROP_CORNER:
+            print(f"{row['macro']}  {row['reads']}  {row['writes']}  {row['both']}  {row['idle']}  {1e-6 * row['per_second']:.2f}  "
+                  f"{row['read_pj']:.2f}  {row['write_pj']:.2f}  {1e3 * row['liberty_w']:.4f}  {1e3 * row['access_w']:.4f}")
+    for master in sorted({row["master"] for row in table}):
+        for corner in SUPPLY_VOLTS:
+            row = next(row for row in table if row["master"] == master and row["corner"] == corner)
+            sheet = row["datasheet"]
+            print(f"{master} {corner}: read {row['read_pj']:.2f} pJ, write {row['write_pj']:.2f} pJ, leakage {1e6 * row['leakage_w']:.3f} uW"
+                  + (f"; datasheet {sheet[0]:.2f} pJ a cycle, leakage {1e6 * sheet[1]:.3f} uW" if sheet else "; no datasheet figure"))
+    for activity in ACTIVITIES:
+        for corner in SUPPLY_VOLTS:
+            before = sum(row["liberty_w"] for row in table if row["activity"] == activity and row["corner"] == corner)
+            after = sum(row["access_w"] for row in table if row["activity"] == activity and row["corner"] == corner)
+            print(f"FIGURE sram_{activity}_{corner}_liberty_mw {1e3 * before:.3f}")
+            print(f"FIGURE sram_{activity}_{corner}_access_mw {1e3 * after:.3f}")
+            rows = [row for row in table if row["activity"] == activity and row["corner"] == corner]
+            if all(row["datasheet_w"] for row in rows):
+                print(f"FIGURE sram_{activity}_{corner}_datasheet_mw {1e3 * sum(row['datasheet_w'] for row in rows):.3f}")
+    liberty = level_totals(baseline["workload", DROP_CORNER])[2]
+    summary = summarize(cells, out, "supply_sram")
+    for name in ("xcorr_part worst copy", "top cells", "top with partitions", *PARTITIONS):
+        print(f"{name} at {DROP_CORNER}: {liberty[name]:.2f} mW with the Liberty model, "
+              f"{summary['drop_levels'][name]:.2f} mW with one energy an access")
+    (out / "sram.json").write_text(json.dumps({"windows_s": windows, "scale": args.scale, "macros": table,
+                                                "liberty_levels": liberty}, indent=1))
+    return 0
 
 
 def main():
@@ -557,7 +908,7 @@ def main():
     command.add_argument("--workload-scope", default="xcorr_tb/dut")
     command.add_argument("--mbist-scope", default="xcorr_mbist_tb/dut")
 
-    command = commands.add_parser("level", help="electromigration of one level's grid")
+    command = commands.add_parser("level", help="electromigration of one level's grid, or its static drop")
     command.add_argument("--runner", required=True)
     command.add_argument("--level", required=True, choices=tuple(FEED_LAYER))
     command.add_argument("--def", dest="def_path", required=True)
@@ -565,9 +916,27 @@ def main():
     command.add_argument("--power", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--extra-lefs", default="")
+    command.add_argument("--drop", action="store_true", help="static drop at the workload and the slow corner in place of current")
+    command.add_argument("--limits", help="limits file whose ir_drop_pct bounds the drop")
+    command.add_argument("--limit-pct", type=float, help="drop limit in percent, in place of the limits file's")
+    command.add_argument("--label", help="name of the figures, the level's by default")
+
+    command = commands.add_parser("sram", help="the power files again, with each SRAM at one access energy per access")
+    command.add_argument("--power", required=True, help="folder of the power step")
+    command.add_argument("--out", required=True)
+    command.add_argument("--top-netlist", required=True)
+    command.add_argument("--part-netlist", required=True)
+    command.add_argument("--sram-libs", required=True, help="folder of the SRAM Liberty files")
+    command.add_argument("--workload-log", required=True)
+    command.add_argument("--workload-vcd", required=True)
+    command.add_argument("--mbist-log", required=True)
+    command.add_argument("--mbist-vcd", required=True)
+    command.add_argument("--workload-scope", default="xcorr_tb/dut")
+    command.add_argument("--mbist-scope", default="xcorr_mbist_tb/dut")
+    command.add_argument("--scale", type=float, default=1.0, help="every SRAM's power times this")
 
     args = parser.parse_args()
-    return {"window": window, "power": power, "level": level}[args.command](args)
+    return {"window": window, "power": power, "level": level, "sram": sram}[args.command](args)
 
 
 if __name__ == "__main__":

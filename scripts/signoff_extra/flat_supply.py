@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import csv
 import json
 import re
 import sys
 from pathlib import Path
 
 from em import (DROP_CORNER, NETS, PARTITIONS, SUPPLY_VOLTS, Missing, block_pins, grid_runs, judge, lef_limits,
-                lef_vias, special_wires, supply_vias, taps, write_sources)
+                lef_vias, special_wires, supply_vias, taps, worst_drop, write_sources)
 
 # 2% at 1.25 times the workload's power is 1.6% at the workload
 DROP_LIMIT_PCT = 2.0 / 1.25
@@ -113,23 +112,6 @@ def flat_def(top_path, part_path, target):
           f"{sum(len(part_nets[net][1]) for net in part_nets)} supply shapes of the partition placed {len(placements)} times")
 
 
-def worst_drop(path, volts, net):
-    """Largest drop at a cell pin, in volts, from the analysis's voltage file."""
-    if not path.is_file():
-        raise Missing(f"no voltages {path}")
-    worst = (0.0, None)
-    with open(path) as handle:
-        rows = csv.reader(handle)
-        header = [name.strip().lower() for name in next(rows)]
-        if header[:1] != ["instance"] or header[-1] != "voltage":
-            raise Missing(f"{path} has the columns {header}")
-        for row in rows:
-            drop = volts - float(row[-1]) if net == "VDD" else float(row[-1])
-            if drop > worst[0]:
-                worst = (drop, f"{row[0]} at ({row[3]}, {row[4]})")
-    return worst
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runner", required=True)
@@ -139,6 +121,8 @@ def main():
     parser.add_argument("--power", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--taps-per-rail", type=int, help="feed each rail from this many taps only")
+    parser.add_argument("--drop-limit-pct", type=float, default=DROP_LIMIT_PCT, help="drop limit in percent")
+    parser.add_argument("--label", default="flat", help="name of the figures")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -184,16 +168,16 @@ def main():
         drop, place = worst_drop(out / "drop" / f"workload_{net}.voltage.csv", volts, net)
         percent = 100 * drop / volts
         print(f"{net}: worst drop {1e3 * drop:.2f} mV at {place}")
-        print(f"FIGURE flat_{net}_drop_pct {percent:.3f}")
-        if percent > DROP_LIMIT_PCT:
-            print(f"MISS {net} drops {percent:.2f}%, over {DROP_LIMIT_PCT:.1f}%")
+        print(f"FIGURE {args.label}_{net}_drop_pct {percent:.3f}")
+        if percent > args.drop_limit_pct:
+            print(f"MISS {net} drops {percent:.2f}%, over {args.drop_limit_pct:g}%")
             status = 1
 
     limits = lef_limits(args.tech_lef)
     wires = special_wires(layout)
     vias = supply_vias(layout, lef_vias(args.tech_lef))
     print(f"{block_pins(out / 'em', wires)} supply pin shapes of blocks")
-    return judge(["workload", "mbist"], out / "em", wires, vias, limits, "flat") or status
+    return judge(["workload", "mbist"], out / "em", wires, vias, limits, args.label) or status
 
 
 if __name__ == "__main__":

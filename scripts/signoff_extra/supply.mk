@@ -18,6 +18,7 @@ SUPPLY_INPUTS = $(SUPPLY_NETLISTS) $(foreach level,xcorr_part xcorr_top,$(SUPPLY
 BENCH_PERIOD_NS := 8.51
 
 .PHONY: em em-fault flat-supply flat-supply-fault
+.PHONY: supply-sram drop-levels drop-levels-sram flat-supply-sram em-sram supply-sram-fault
 
 # Activity of the workload's streaming window and of the memory test on the
 # final netlists. The RTL run gives the window; a second RTL run counts the
@@ -56,7 +57,7 @@ $(SUPPLY)/power/power.json: $(SUPPLY)/activity/done $(SUPPLY)/power.stamp
 	  --workload-vcd $(<D)/workload.vcd --mbist-log $(<D)/mbist.log --mbist-vcd $(<D)/mbist.vcd
 
 supply_level = $(PYTHON) $(EXTRA)/em.py level --runner "$(PNR)" --level $(1) --def $(2) --tech-lef $(TECH_LEF) \
-  --power $(SUPPLY)/power --out $(3) --extra-lefs $(SUPPLY_BUILD)/xcorr_part/xcorr_part.lef
+  --power $(if $(4),$(4),$(SUPPLY)/power) --out $(3) --extra-lefs $(SUPPLY_BUILD)/xcorr_part/xcorr_part.lef $(5)
 
 # every supply wire and via of each level at peak current
 em: $(SUPPLY)/power/power.json
@@ -80,7 +81,8 @@ em-fault: $(SUPPLY)/power/power.json
 	grep -q '^FIGURE em_xcorr_part_workload_worst_pct \([0-9]\|[1-3][0-9]\|4[0-7]\)\.' $(SUPPLY)/em-fault/check.log
 
 flat_supply = $(PYTHON) $(EXTRA)/flat_supply.py --runner "$(PNR)" --top-def $(SUPPLY_BUILD)/xcorr_top/final.def \
-  --part-def $(SUPPLY_BUILD)/xcorr_part/final.def --tech-lef $(TECH_LEF) --power $(SUPPLY)/power
+  --part-def $(SUPPLY_BUILD)/xcorr_part/final.def --tech-lef $(TECH_LEF) --power $(if $(1),$(1),$(SUPPLY)/power) \
+  $(if $(DROP_LIMIT_PCT),--drop-limit-pct $(DROP_LIMIT_PCT))
 
 # drop and electromigration of the whole grid, the partitions' own included,
 # fed at the six taps a rail
@@ -96,3 +98,63 @@ flat-supply-fault: $(SUPPLY)/power/power.json
 	grep -q '^VDD: fed at ([0-9.]*, [0-9.]*)$$' $(SUPPLY)/flat-fault/check.log
 	grep -q '^MISS VDD drops' $(SUPPLY)/flat-fault/check.log
 	grep -q '^MISS VSS drops' $(SUPPLY)/flat-fault/check.log
+
+# Each SRAM at its Liberty's access energy for every clock edge that finds it
+# enabled, in place of the Liberty's own access model. Every other cell keeps
+# the power step's figure.
+SRAM_LIBS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# a drop limit in percent for every level, in place of the limits files'
+DROP_LIMIT_PCT ?=
+
+sram_power = $(PYTHON) $(EXTRA)/em.py sram --power $(SUPPLY)/power --out $(1) --sram-libs $(SRAM_LIBS) \
+  --top-netlist $(SUPPLY_BUILD)/xcorr_top/final.v --part-netlist $(SUPPLY_BUILD)/xcorr_part/final.v \
+  --workload-log $(SUPPLY)/activity/workload.log --workload-vcd $(SUPPLY)/activity/workload.vcd \
+  --mbist-log $(SUPPLY)/activity/mbist.log --mbist-vcd $(SUPPLY)/activity/mbist.vcd $(2)
+
+$(SUPPLY)/power-sram/power.json: $(SUPPLY)/power/power.json
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call sram_power,$(@D)) > $(@D)/sram.log || { cat $(@D)/sram.log; exit 1; }
+	cat $(@D)/sram.log
+
+# static drop of one level at the workload and the slow corner
+level_drop = $(PYTHON) $(EXTRA)/em.py level --drop --runner "$(PNR)" --level $(1) --def $(SUPPLY_BUILD)/$(1)/final.def \
+  --tech-lef $(TECH_LEF) --power $(2) --out $(3) --extra-lefs $(SUPPLY_BUILD)/xcorr_part/xcorr_part.lef \
+  --limits signoff/$(1).limits.toml $(if $(DROP_LIMIT_PCT),--limit-pct $(DROP_LIMIT_PCT)) $(4)
+
+levels_drop = status=0; \
+  for level in xcorr_part xcorr_top; do \
+    $(call level_drop,$$level,$(1),$(2)/$$level,--label $${level}$(3)) || status=1; \
+  done; exit $$status
+
+drop-levels: $(SUPPLY)/power/power.json
+	rm -rf $(SUPPLY)/drop
+	$(call levels_drop,$(SUPPLY)/power,$(SUPPLY)/drop)
+
+drop-levels-sram: $(SUPPLY)/power-sram/power.json
+	rm -rf $(SUPPLY)/drop-sram
+	$(call levels_drop,$(SUPPLY)/power-sram,$(SUPPLY)/drop-sram,_sram)
+
+flat-supply-sram: $(SUPPLY)/power-sram/power.json
+	rm -rf $(SUPPLY)/flat-sram
+	$(call flat_supply,$(SUPPLY)/power-sram) --out $(SUPPLY)/flat-sram --label flat_sram
+
+em-sram: $(SUPPLY)/power-sram/power.json
+	rm -rf $(SUPPLY)/em-sram
+	status=0; \
+	$(call supply_level,xcorr_part,$(SUPPLY_BUILD)/xcorr_part/final.def,$(SUPPLY)/em-sram/xcorr_part,$(SUPPLY)/power-sram,--label xcorr_part_sram) || status=1; \
+	$(call supply_level,xcorr_top,$(SUPPLY_BUILD)/xcorr_top/final.def,$(SUPPLY)/em-sram/xcorr_top,$(SUPPLY)/power-sram,--label xcorr_top_sram) || status=1; \
+	exit $$status
+
+# both access models, each level and flat
+supply-sram:
+	status=0; for check in drop-levels drop-levels-sram flat-supply flat-supply-sram em-sram; do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "supply check failed: $$check"; }; \
+	done; exit $$status
+
+# the top with every SRAM drawing three times its current per access
+supply-sram-fault: $(SUPPLY)/power/power.json
+	rm -rf $(SUPPLY)/sram-fault && mkdir -p $(SUPPLY)/sram-fault
+	$(call sram_power,$(SUPPLY)/sram-fault/power,--scale 3) > $(SUPPLY)/sram-fault/sram.log
+	! $(call level_drop,xcorr_top,$(SUPPLY)/sram-fault/power,$(SUPPLY)/sram-fault/xcorr_top) > $(SUPPLY)/sram-fault/check.log
+	cat $(SUPPLY)/sram-fault/check.log
+	grep -q '^MISS VDD drops' $(SUPPLY)/sram-fault/check.log
