@@ -26,7 +26,7 @@ proc endpoints {inst} {
 }
 
 proc unit_of {name} {
-  set parts [split [lindex [split $name /] 0] .]
+  set parts [split [string map [list \\ ""] [lindex [split $name /] 0]] .]
   set unit [lindex $parts 0]
   if {![string match u_part* $unit] && [llength $parts] > 2} {
     append unit . [lindex $parts 1]
