@@ -188,7 +188,9 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set sequence [dict get $chains $chain]
 
   # stitch, with a lockup wherever the clock gate or domain changes, placed
-  # beside the launching register so that it stays on that register's leaf
+  # beside the launching register. The latch takes the clock ahead of that
+  # register's gate, so that it closes before the register launches and opens
+  # half a cycle later, and the gated subtrees keep only registers.
   set net [bterm_net $block "scan_in\[$chain\]"]
   set group ""
   set previous NULL
@@ -200,7 +202,12 @@ foreach chain [lsort -integer [dict keys $chains]] {
     lassign $member inst member_domain x y member_group
     set scan_in_pin [$inst findITerm SCD]
     if {$group ne "" && $member_group ne $group} {
-      set net [add_lockup $net $scan_in_pin [[$previous findITerm CLK] getNet] $last_x $last_y]
+      set clock_net [[$previous findITerm CLK] getNet]
+      set gate [driver_of $clock_net]
+      if {$gate ne "NULL" && [[$gate getInst] findITerm GCLK] ne "NULL"} {
+        set clock_net [[[$gate getInst] findITerm CLK] getNet]
+      }
+      set net [add_lockup $net $scan_in_pin $clock_net $last_x $last_y]
       puts $listing "$chain lockup"
     }
     $scan_in_pin disconnect
