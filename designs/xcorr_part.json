@@ -75,7 +75,8 @@
       "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=segment_wait"
     ],
     "timescale": "1ns/1ps"
   },

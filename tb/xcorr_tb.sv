@@ -1249,6 +1249,86 @@ module xcorr_tb;
     end
   endtask
 
+  // A mark early in the window starts the next template 112 to 116 slots after
+  // the first, so its segment is ready before the ring guard trips while the
+  // first is still correlated. It must wait, and the guard must count from the
+  // busy segment.
+  task automatic run_segment_wait();
+    int start_slot;
+    int rejoin_slot;
+    int held_slot;
+    longint limit_edge;
+    longint held_edge;
+    logic [31:0] expected;
+    power_up();
+    write_ok(ADDR_TEMPLATE_LEN, 32'd1);
+    write_ok(ADDR_STATUS, 32'hffff_ffff);
+    write_ok(ADDR_CTRL, 32'h1);
+
+    // realign, then rejoin early in the window
+    flood = 1;
+    mark_alone = 1;
+    wait_cycles(1);
+    mark_alone = 0;
+    wait_cycles(4);
+    if (realign_count != 1) begin
+      fail("segment_wait: the first mark did not realign");
+      flood = 0;
+      return;
+    end
+    start_slot = epoch_start_slot[epoch];
+    while (slot_count < start_slot + 113) @(clk_tick);
+    mark_alone = 1;
+    wait_cycles(1);
+    mark_alone = 0;
+    wait_cycles(4);
+    rejoin_slot = template_start;
+    if (realign_count != 1 || rejoin_slot - start_slot < 112 || rejoin_slot - start_slot > 116) begin
+      fail($sformatf("segment_wait: the second mark started a template %0d slots after the first, not a rejoin at 112 to 116",
+                     rejoin_slot - start_slot));
+      flood = 0;
+      return;
+    end
+
+    // the guard counts from the first segment
+    held_slot = -1;
+    limit_edge = edge_count + 8 * 700;
+    while (held_slot < 0 && edge_count < limit_edge) begin
+      @(clk_tick);
+      if (!in_ready && !core_in_reset) held_slot = slot_count;
+    end
+    flood = 0;
+    if (held_slot < 0) begin
+      fail($sformatf("segment_wait: in_ready stayed high over %0d slots after the first segment start",
+                     slot_count - start_slot));
+      return;
+    end
+    if (held_slot - start_slot < 496 || held_slot - start_slot > 512)
+      fail($sformatf("segment_wait: in_ready fell %0d slots after the first start, expected 496 to 512 (next segment ready at %0d)",
+                     held_slot - start_slot, rejoin_slot - start_slot + SEGMENT_READY_SLOTS));
+
+    // held until the first segment ends and the waiting one starts
+    held_edge = edge_count;
+    while (!in_ready && edge_count < held_edge + 5000) @(clk_tick);
+    if (!in_ready)
+      fail("segment_wait: in_ready still low 5,000 cycles after the ring guard");
+    else if (edge_count - held_edge < 1000)
+      fail($sformatf("segment_wait: in_ready rose %0d cycles after the ring guard, before the first segment can end",
+                     edge_count - held_edge));
+    note($sformatf("segment_wait: rejoin at slot %0d, in_ready fell at slot %0d and rose after %0d cycles",
+                   rejoin_slot - start_slot, held_slot - start_slot, edge_count - held_edge));
+
+    // no descriptor lost or out of order
+    wait_cycles(100);
+    expected = {30'h0, missed_count > 0, 1'b1};
+    expect_read(ADDR_STATUS, expected, 32'hffff_ffff, "segment_wait: STATUS");
+    expect_read(ADDR_MISSED_MARKS, 32'(missed_count), 32'hffff, "segment_wait: MISSED_MARKS");
+    for (int carrier = 0; carrier < 4; carrier++)
+      expect_read(carrier_address(ADDR_CARRIER_STATUS, carrier), 32'h0, 32'h0000_0003,
+                  "segment_wait: CARRIER_STATUS queue bits");
+    if (!in_ready) fail("segment_wait: in_ready low again with no sample offered");
+  endtask
+
   `include "xcorr_tb_axi.svh"
   `include "xcorr_tb_reset.svh"
 
@@ -1413,6 +1493,7 @@ module xcorr_tb;
       "reset_sweep": run_reset_sweep();
       "mbist": run_mbist();
       "mark_reset": run_mark_reset();
+      "segment_wait": run_segment_wait();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     finish_run();
