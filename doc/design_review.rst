@@ -205,3 +205,16 @@ pending list.
        cycle.
      - the RTL assertions of the rotate-and-accumulate and Doppler units in
        every bench run
+   * - R16
+     - Found in release 1.2's mutant analysis, after the review: a write that
+       lowers ``TEMPLATE_LEN`` between a segment boundary and a marked sample
+       in the new window gives two announcements in consecutive cycles, so the
+       96-slot spacing of R15 does not hold there and the Doppler staging is
+       read before it is loaded.
+     - low
+     - None in release 1.2. The write invalidates that integration and the
+       next starts with a first segment, so no reported result changes; the
+       specification states the exception and the staging assertion fails on
+       it.
+     - a simulation outside the bench (``tb/README.rst``, the ``last_iseg``
+       survivor); open

@@ -342,7 +342,13 @@ Two announcements that are not both first segments are at least 96 slots
 apart, as where a template wraps at ``T + 16`` and the next mark comes at the
 earliest slot of the following window. A slot needs at least one accepted
 sample, so that is at least 96 cycles, and the staging has always ended when it
-is used. The sums take ``DOPPLER_STEP`` as it stands in their cycle. A write to
+is used. There is one exception. A write that lowers ``TEMPLATE_LEN`` can take
+effect in the cycle between a segment boundary and a marked sample that falls
+into the new, shorter window, and the time base then announces in two
+consecutive cycles. The second announcement takes staging registers that are
+not yet loaded. The write invalidates that integration, and the next one
+starts with a first segment, so no reported result uses those phasors, but
+the assertion below fails in that case. The sums take ``DOPPLER_STEP`` as it stands in their cycle. A write to
 it invalidates the integration in progress (see Validity of results), and the
 next integration starts with a first segment, whose staging takes the new value.
 The phasors of a valid integration therefore follow the rule above. An assertion
