@@ -204,7 +204,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
     if {$group ne "" && $member_group ne $group} {
       set clock_net [[$previous findITerm CLK] getNet]
       set gate [driver_of $clock_net]
-      if {$gate ne "NULL" && [[$gate getInst] findITerm GCLK] ne "NULL"} {
+      if {$gate ne "NULL" && [[$gate getInst] findITerm GCLK] ne "NULL"
+          && $previous_group ne $previous_domain} {
         set clock_net [[[$gate getInst] findITerm CLK] getNet]
       }
       set net [add_lockup $net $scan_in_pin $clock_net $last_x $last_y]
@@ -217,6 +218,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set last_y $y
     set net [[$inst findITerm Q] getNet]
     set group $member_group
+    set previous_group $member_group
+    set previous_domain $member_domain
     set previous $inst
     puts $listing "$chain [$inst getName]"
   }
