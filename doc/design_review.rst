@@ -155,8 +155,10 @@ pending list.
        rules of the Floorplan section, and the strip keeps at least the cell
        density of release 1.1, lowered where global route allows. The die
        target is "smaller, by the rule".
-     - ``scripts/outline.py`` on the first floorplan of the new netlist, and
-       the strip trials at global route in the release 1.2 records
+     - ``scripts/outline.py`` on the first floorplan of the new netlist and
+       the strip trials at global route (``runs/release_1_2_pass_1.rst``);
+       sign-off ``goals`` on ``die_area_um2`` in the release run
+       (``runs/release_1_2.rst``)
    * - R12
      - The 1,244 hold cells of release 1.1 came from the ECO stage padding
        every endpoint under its margin at the fast corner, led by a magnitude
@@ -170,8 +172,10 @@ pending list.
        the skew of all registers of both levels at the slow corner at most
        0.25 ns.
      - ``sram_clock.rpt`` and ``6_3_eco.rpt`` of each level, ``make
-       hold-survey``, and the clock insertion of the flat view, in the release
-       1.2 records
+       hold-cells`` and the flat view's clock arrivals in
+       ``runs/closure_1_2.rst``, and the release run
+       (``runs/release_1_2.rst``); the skew of 0.25 ns is not met and stands in
+       ``signoff/pending``
    * - R13
      - Neither change saves switching power: one table stepping through four
        phases every cycle switches about 3,760 times a segment, and a split by
@@ -183,7 +187,9 @@ pending list.
        so that each multiplier keeps its sum operand for the lag. A survey of
        power by unit sets the power fixes and targets.
      - ``runs/recovery_survey.rst``; sign-off ``power`` and ``ir`` of the
-       release 1.2 run against release 1.1
+       release run against release 1.1 (``runs/release_1_2.rst``), and ``make
+       supply-sram`` with one SRAM access energy an access
+       (``runs/sram_power_1.rst``)
    * - R14
      - The locked testbench takes no new test, so a new mutant survivor in the
        new logic cannot be answered, and the partition's control draw stood at
@@ -193,7 +199,10 @@ pending list.
        fault in it shows at the ports in the existing cases. A survivor that
        the bench cannot reach is listed with its reason, and a release bar
        that it breaks stays open.
-     - sign-off ``mutants`` at both levels; survivors in ``tb/README.rst``
+     - sign-off ``mutants`` of the whole runs and of ``signoff run
+       --release`` in ``runs/release_1_2.rst``; every survivor analysed in
+       ``tb/README.rst``; the bar of 26 of 30 by the own bench is not met at
+       either level
    * - R15
      - A wrap at T + 16 followed by a mark at T + 112 gives announcements 96
        slots apart, not 112, and the order 0, 2, 1, 3 at two cycles a
@@ -204,7 +213,7 @@ pending list.
        assertion fails where an accumulator macro is read and written in one
        cycle.
      - the RTL assertions of the rotate-and-accumulate and Doppler units in
-       every bench run
+       every bench run of the release run (``runs/release_1_2.rst``)
    * - R16
      - Found in release 1.2's mutant analysis, after the review: a write that
        lowers ``TEMPLATE_LEN`` between a segment boundary and a marked sample

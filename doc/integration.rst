@@ -15,8 +15,8 @@ The tables of figures in this document are generated from the final build by
 parasitics of both levels, the sign-off reports and the results of the
 project's own checks. The first line of ``doc/integration_figures.rst`` names
 the build. The generator stops without writing where an input is missing or
-belongs to another layout. The figures here are those of release 1.1, commit
-``86d7712``, made with ``make integration-figures RELEASE=1`` in the checkout
+belongs to another layout. The figures here are those of release 1.2, commit
+``f72d1d2``, made with ``make integration-figures RELEASE=1`` in the checkout
 of the release run.
 
 Status
@@ -33,7 +33,7 @@ the top's whole run leaves out at this size, ran on the top's GDS through
 sign-off's ``drc`` check, which takes the signed-off partitions as black boxes
 (``make drc-extra-rules``), and found no marker; each partition had them in its
 own whole run. They were not run with the partitions merged in, for the
-memory and time that takes (``runs/release_1_1.rst``). The
+memory and time that takes (``runs/release_1_2.rst``). The
 project's own checks cover what the sign-off command does not measure. Their
 results on the same layouts are:
 
@@ -94,7 +94,10 @@ well, but ``rst_n`` is a timed input that the bypass takes to the reset pin of
 every register, where ``func`` bounds only its wire into the synchronizer. The
 ``capture`` model therefore carries setup (recovery) and hold (removal) arcs
 on ``rst_n``, and the chip times its scan capture with it. ``make
-check-views`` compares it with the layout in ``capture`` as well.
+check-views`` compares it with the layout in ``capture`` as well. In release
+1.2 its recovery arc on ``rst_n`` at the slow corner asks 57 ps more than the
+layout, over the check's tolerance of 25 ps; the arc is on the safe side, and
+every other port is within 11.6 ps (``runs/release_1_2.rst``).
 
 Parasitics
 ----------

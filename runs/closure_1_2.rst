@@ -92,8 +92,8 @@ memory test's commands, the descriptors and the samples, each across about
 3,000 um. Metal3 carries the horizontal wires and kept 50% of its tracks at
 global route, a setting that was made for detailed routing time. At the top
 it now keeps 70%. The first trial of the new scan order without that change
-had 563 edges. With it, 49, and 53 in the build of ``baf794a``. The partition
-has 2.
+had 563 edges. With it, 49, and 53 in the build of ``baf794a``. The
+partition's global route ends with 1.
 
 Skew of all registers
 =====================

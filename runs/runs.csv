@@ -41,3 +41,5 @@ release_1_2_pass_1,xcorr_part,whole sign-off (open: mutants),0.723,0.000,0.083,1
 release_1_2_pass_1,xcorr_top,whole sign-off (open: levels),1.347,0.000,0.085,549,0,666959
 release_1_2_pass_1_fault_bench,xcorr_part,whole sign-off,0.723,0.000,0.083,1,0,550507
 release_1_2_pass_1_fault_bench,xcorr_top,whole sign-off,1.347,0.000,0.085,549,0,666959
+release_1_2,xcorr_part,whole sign-off,0.687,0.000,0.111,1,0,549754
+release_1_2,xcorr_top,whole sign-off (open: mutants),0.863,0.000,0.093,53,0,675468
