@@ -39,9 +39,12 @@ figures of both whole runs are in ``runs/signoff.csv``.
      - SIGNOFF FAIL, 30 checks passed, failed: ``mutants``
      - 51 min
    * - ``make handoff`` (view and constraint checks included)
-     - built every view; the constraint check passed; the view check failed
-       on the top's ``capture`` view (below)
+     - built every view, then stopped at the view check, which failed on the
+       top's ``capture`` view (below), so ``build/handoff`` was not gathered
      - 4 min
+   * - ``make check-sdc``, run on its own after that
+     - PASS
+     - 3 min
    * - ``make supply-sram``
      - PASS
      - 4 min
@@ -175,9 +178,13 @@ was not measured.
 Hand-off views
 ==============
 
-``make handoff`` built every view. Its constraint check passed, and its view
-check passed for the partition and for the top's ``func`` views at both
-corners, but failed on the top's ``capture`` view at the slow corner: the
+``make handoff`` built every view (Liberty of each corner and mode, abstract
+LEF, SPEF, plain SDC of four modes and the netlist with supplies). Its view
+check passed for both abstracts, the partition's views and the top's ``func``
+views at both corners, but failed on the top's ``capture`` view at the slow
+corner, and make stopped there, before the constraint check and before it
+gathered ``build/handoff``. The constraint check, run on its own afterwards
+in the same checkout, passed. The failure: the
 view asks 57.0 ps more setup (recovery) of ``rst_n`` than the layout
 (4.388 ns against 4.331 ns), against a tolerance of 25 ps. Every other port
 group of that view is within 11.6 ps, and the fast corner within 3.9 ps. The
@@ -276,7 +283,9 @@ Not run or not met
 * The skew of all registers is 0.280 ns against 0.25 ns
   (``runs/closure_1_2.rst``).
 * The top's ``capture`` view is 57 ps pessimistic on ``rst_n`` at the slow
-  corner, over the view check's tolerance.
+  corner, over the view check's tolerance, so ``make handoff`` stopped before
+  it gathered ``build/handoff`` and ``check-views-fault`` did not reach its
+  faults.
 * The partition's descriptor-queue survivor is not fully analysed
   (``tb/README.rst``), and two announcements a cycle apart after a
   ``TEMPLATE_LEN`` write at one moment fail the Doppler staging assertion
