@@ -1327,6 +1327,26 @@ module xcorr_tb;
       expect_read(carrier_address(ADDR_CARRIER_STATUS, carrier), 32'h0, 32'h0000_0003,
                   "segment_wait: CARRIER_STATUS queue bits");
     if (!in_ready) fail("segment_wait: in_ready low again with no sample offered");
+
+    // The ring still holds the first segment, 504 slots or more behind the
+    // write pointer, and the second segment is being correlated. A
+    // realignment empties the queue and stops that segment, so nothing is
+    // left for the ring guard to count from: with no sample offered,
+    // in_ready must stay high. The enable is cleared and set first, so that
+    // the mark realigns wherever it falls in the template.
+    write_ok(ADDR_CTRL, 32'h0);
+    write_ok(ADDR_CTRL, 32'h1);
+    mark_alone = 1;
+    wait_cycles(1);
+    mark_alone = 0;
+    held_edge = edge_count;
+    while (in_ready && edge_count < held_edge + 4000) @(clk_tick);
+    if (!in_ready)
+      fail($sformatf("segment_wait: in_ready fell %0d cycles after a realignment with no sample offered",
+                     edge_count - held_edge));
+    for (int carrier = 0; carrier < 4; carrier++)
+      expect_read(carrier_address(ADDR_CARRIER_STATUS, carrier), 32'h0, 32'h0000_0003,
+                  "segment_wait: CARRIER_STATUS queue bits after the realignment");
   endtask
 
   `include "xcorr_tb_axi.svh"
