@@ -201,8 +201,8 @@ pending list.
        that it breaks stays open.
      - sign-off ``mutants`` of the whole runs and of ``signoff run
        --release`` in ``runs/release_1_2.rst``; every survivor analysed in
-       ``tb/README.rst``; the bar of 26 of 30 by the own bench is not met at
-       either level
+       ``tb/README.rst``; the bar of 26 of 30 by the own bench is met at the
+       partition (26 of 30) and not at the top (25 of 30)
    * - R15
      - A wrap at T + 16 followed by a mark at T + 112 gives announcements 96
        slots apart, not 112, and the order 0, 2, 1, 3 at two cycles a

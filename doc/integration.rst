@@ -16,7 +16,7 @@ parasitics of both levels, the sign-off reports and the results of the
 project's own checks. The first line of ``doc/integration_figures.rst`` names
 the build. The generator stops without writing where an input is missing or
 belongs to another layout. The figures here are those of release 1.2, commit
-``f72d1d2``, made with ``make integration-figures RELEASE=1`` in the checkout
+``71b74ed``, made with ``make integration-figures RELEASE=1`` in the checkout
 of the release run.
 
 Status
@@ -97,7 +97,10 @@ on ``rst_n``, and the chip times its scan capture with it. ``make
 check-views`` compares it with the layout in ``capture`` as well. In release
 1.2 its recovery arc on ``rst_n`` at the slow corner asks 57 ps more than the
 layout, over the check's tolerance of 25 ps; the arc is on the safe side, and
-every other port is within 11.6 ps (``runs/release_1_2.rst``).
+every other port is within 11.6 ps (``runs/release_1_2.rst``). The 57 ps come
+from the timing-model writer's handling of the late data and early clock
+derates together; written without derates the arc agrees with the layout
+within 3 ps (``runs/views_capture_1.rst``).
 
 Parasitics
 ----------

@@ -2,9 +2,14 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``f72d1d2``. It recovers area and power from release
-1.1 without changing a port, register, mode, result or the test structure. In
-a clean checkout of it, with nothing built, ``make signoff RECORD=1 THREADS=8
+Release 1.2 is commit ``71b74ed``. It recovers area and power from release
+1.1 without changing a port, register, mode, result or the test structure.
+Against the first release run of release 1.2 (commit ``f72d1d2``,
+``runs/release_1_2_run_1.rst``) only the bench changed: ``segment_wait`` ends
+with a realignment that catches the partition's last unanalysed survivor
+(``tb/README.rst``). Both levels' DEF came out byte for byte as in that run,
+and every figure of both whole runs but the mutants and the simulation time
+is the same. In a clean checkout of ``71b74ed``, with nothing built, ``make signoff RECORD=1 THREADS=8
 SIGNOFF_CORES=7`` rebuilt both levels from the RTL to GDS, ran the whole
 sign-off of each level in all four modes at the slow, typical and fast
 corners, and ran the project's own checks. Then, in the same checkout,
@@ -22,22 +27,25 @@ figures of both whole runs are in ``runs/signoff.csv``.
      - time
    * - ``make signoff RECORD=1``
      - exit 2, because the top's verdict is OPEN
-     - 66 min
+     - 65 min
+   * - both levels from the RTL to GDS
+     - built
+     - 3 min
    * - partition, whole run
      - SIGNOFF PASS, 29 checks
-     - 25 min
+     - 23 min
    * - top, whole run
      - SIGNOFF OPEN, 29 checks passed, open: ``mutants``
-     - 31 min
+     - 32 min
    * - own checks (``make extra-checks``)
      - PASS
      - 6 min
    * - ``signoff run --release``, partition
-     - SIGNOFF FAIL, 29 checks passed, failed: ``mutants``
-     - 30 min
+     - SIGNOFF PASS, 30 checks
+     - 28 min
    * - ``signoff run --release``, top
      - SIGNOFF FAIL, 30 checks passed, failed: ``mutants``
-     - 51 min
+     - 49 min
    * - ``make handoff`` (view and constraint checks included)
      - built every view, then stopped at the view check, which failed on the
        top's ``capture`` view (below), so ``build/handoff`` was not gathered
@@ -47,26 +55,26 @@ figures of both whole runs are in ``runs/signoff.csv``.
      - 3 min
    * - ``make supply-sram``
      - PASS
-     - 4 min
+     - 3 min
 
 The top's whole run is OPEN on one item of ``signoff/pending``: its mutants,
 25 of 30 against 26 with the fault bench counted. The partition's whole run
-counts the fault bench and passes its bars (26 of 30 and 17 of 20), but its
-own bench alone catches 25 of 30, which binds at a release. ``tb/README.rst``
-gives every survivor of both draws with its reason.
+counts the fault bench and passes its bars (27 of 30 and 17 of 20), and its
+own bench alone now catches 26 of 30 and 16 of 20, which passes at a release.
+``tb/README.rst`` gives every survivor of both draws with its reason.
 
 From the release runs::
 
-   SIGNOFF FAIL xcorr_part (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
-   FAIL  mutants      1 of 2 items passed, 1767 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside)
+   SIGNOFF PASS xcorr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 1652 s
+           pass all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 2 set aside)
+           pass control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)
            note: survivor 0 (all): rtl/xcorr_correlator.sv:335: u_correlator.uncopied stuck at 0 in 'if (copy) begin'
            note: survivor 2 (all): rtl/xcorr_part_cfg.sv:91: u_cfg.cfg_ack is never reset
-           note: survivor 6 (all): rtl/xcorr_descriptor_queue.sv:32: u_correlator.u_queue.count[2] inverted
            note: survivor 9 (all): rtl/xcorr_sram_512x64.sv:19: g_acc[1].u_acc.addr[5] inverted at pin A_ADDR
            note: survivor 13 (all): rtl/xcorr_bist_collar.sv:56: u_bist.compare stuck at 0
    SIGNOFF FAIL xcorr_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
-   FAIL  mutants      1 of 2 items passed, 3072 s
+   FAIL  mutants      1 of 2 items passed, 2926 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside) [open: ...]
            note: survivor 12 (all): rtl/xcorr_part_cfg.sv:62: u_part2.u_cfg.tpl_req is never reset
            note: survivor 15 (all): rtl/xcorr_bridge.sv:33: ... core_warn_n stuck at 1
@@ -74,12 +82,12 @@ From the release runs::
            note: survivor 24 (all): rtl/xcorr_ingress.sv:21: u_ingress.mark is never reset
            note: survivor 29 (all): rtl/xcorr_relay.sv:27: u_relay.smp_valid is never reset
 
-Both release runs fail on the mutant bar over all modules alone, with 16 of
-20 (partition) and 19 of 20 (top) in control logic, where the bar is 14. At a
-release a pending row does not excuse a check, and the partition's miss could
-not stand in ``signoff/pending`` at all, since its whole run passes.
-``doc/integration_figures.rst``, made from these runs, therefore says that
-the block is not signed off.
+The partition's release run passes every check, its mutant bars included,
+by the design's own bench (26 of 30 over all modules and 16 of 20 in control
+logic, bars 26 and 14). The top's fails on the mutant bar over all modules
+alone (25 of 30; 19 of 20 in control logic). At a release a pending row does
+not excuse a check. ``doc/integration_figures.rst``, made from these runs,
+therefore says that the block is not signed off.
 
 Figures
 =======
@@ -132,7 +140,7 @@ from its release run.
      - 0.280 ns (target 0.25 ns, open)
    * - mutants by the own bench, partition and top (all, control)
      - 26 of 30 and 17 of 20; 26 of 30 and 19 of 20
-     - 25 of 30 and 16 of 20; 25 of 30 and 19 of 20
+     - 26 of 30 and 16 of 20; 25 of 30 and 19 of 20
    * - coverage (lines, branches)
      - 100% and 100% at both levels
      - 100% and 99.6% (partition), 100% and 99.9% (top)
@@ -189,7 +197,12 @@ view asks 57.0 ps more setup (recovery) of ``rst_n`` than the layout
 (4.388 ns against 4.331 ns), against a tolerance of 25 ps. Every other port
 group of that view is within 11.6 ps, and the fast corner within 3.9 ps. The
 view is the pessimistic side, so an integration timed on it stays safe, but
-the check fails and the cause was not found in this release.
+the check fails. ``runs/views_capture_1.rst`` traces the difference to the
+timing-model writer: with the constraints' derates left out the view and
+the layout agree within 3 ps, and with both the late data derate and the
+early clock derate the view counts the early derate twice on the clock
+arrival at the partition's clock pin. No change to the flow that keeps the
+derates was found.
 
 Fault targets
 =============
@@ -259,11 +272,11 @@ which holds the partitions and the kit's cells and SRAMs merged in.
      - largest process
    * - stricter antenna deck (``make antenna-strict``), on the whole GDS
      - no marker
-     - 24 min
+     - 22 min
      - 3.4 GB
    * - the kit's extra DRC rules (``make drc-extra-rules``)
      - no marker (3 of 3 items), partitions as black boxes
-     - 62 min
+     - 60 min
      - 4.7 GB
 
 As in release 1.1, the extra rules ran through sign-off's ``drc`` check, which
@@ -277,17 +290,15 @@ once the partition's run had passed.
 Not run or not met
 ==================
 
-* ``signoff run --release`` misses the mutant bar over all modules at both
-  levels (25 of 30 by the own bench, bar 26); the top's whole run is OPEN on
-  the same bar.
+* ``signoff run --release`` misses the mutant bar over all modules at the
+  top (25 of 30 by the own bench, bar 26); the top's whole run is OPEN on the
+  same bar. The partition's release run passes.
 * The skew of all registers is 0.280 ns against 0.25 ns
   (``runs/closure_1_2.rst``).
 * The top's ``capture`` view is 57 ps pessimistic on ``rst_n`` at the slow
   corner, over the view check's tolerance, so ``make handoff`` stopped before
   it gathered ``build/handoff`` and ``check-views-fault`` did not reach its
   faults.
-* The partition's descriptor-queue survivor is not fully analysed
-  (``tb/README.rst``), and two announcements a cycle apart after a
-  ``TEMPLATE_LEN`` write at one moment fail the Doppler staging assertion
-  (review R16).
+* Two announcements a cycle apart after a ``TEMPLATE_LEN`` write at one
+  moment fail the Doppler staging assertion (review R16).
 * Glitch power is left out of every power figure, as in release 1.1.
