@@ -6,6 +6,7 @@ module xcorr_doppler (
   input  logic [127:0] doppler_step,
   input  logic         announce,
   input  logic         first,
+  input  logic         integ_live,
   output logic [127:0] phasor
 );
 
@@ -90,7 +91,8 @@ module xcorr_doppler (
     phasor <= first ? {4{PHASOR_OF_ZERO}} : staging;
   end
 
-  // staged feeds nothing but the assertion, and synthesis drops it
+  // staged and the table copies feed nothing but the assertion, and
+  // synthesis drops them
   logic [3:0] staged;
 
   always_ff @(posedge clk) begin
@@ -101,8 +103,23 @@ module xcorr_doppler (
     end
   end
 
-  // a later segment needs four lookups since the last announcement
+  logic [127:0] table_value;
+
+  for (genvar index = 0; index < 4; index++) begin : g_check
+    xcorr_sine_rom u_check_rom (
+      .phase     (phase[32*index+24 +: 8]),
+      .cos_value (table_value[32*index+16 +: 16]),
+      .sin_value (table_value[32*index +: 16])
+    );
+  end
+
+  // A later segment of an integration that can still be dumped needs four
+  // lookups since the last announcement, and each staging word must be the
+  // table's value at its hypothesis's phase, so a lookup left over from an
+  // earlier announcement fails. First segments take the constant phasor, and
+  // an integration that a write, reset, realignment or memory test has
+  // invalidated is never dumped.
   staging_loaded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_n !== 1'b1)
-    !announce || first || staged == 4'hF);
+    !announce || first || !integ_live || (staged == 4'hF && staging == table_value));
 
 endmodule

@@ -33,7 +33,8 @@ module xcorr_time_base (
   output logic [15:0] dump_number,
   output logic [15:0] integ_count,
   output logic        ev_realign,
-  output logic        ev_missed_mark
+  output logic        ev_missed_mark,
+  output logic        integ_live
 );
 
   // a realigned partition takes a new descriptor only after this many cycles
@@ -220,6 +221,10 @@ module xcorr_time_base (
   end
 
   assign integ_count = number;
+
+  // a carrier of the integration in progress can still be dumped, which only
+  // the Doppler staging assertion reads
+  assign integ_live = |(valid & ~invalid_now);
 
   // time-base stage towards the partitions
   always_ff @(posedge clk or negedge rst_n) begin

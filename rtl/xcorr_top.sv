@@ -184,6 +184,7 @@ module xcorr_top (
   logic         base_realign;
   logic         announce;
   logic         first;
+  logic         integ_live;
   logic         base_dop_valid;
   logic [8:0]   base_dop_start;
   logic [5:0]   base_dop_tseg;
@@ -225,7 +226,8 @@ module xcorr_top (
     .dump_number    (dump_number),
     .integ_count    (integ_count),
     .ev_realign     (ev_realign),
-    .ev_missed_mark (ev_missed_mark)
+    .ev_missed_mark (ev_missed_mark),
+    .integ_live     (integ_live)
   );
 
   xcorr_doppler u_doppler (
@@ -236,6 +238,7 @@ module xcorr_top (
     .doppler_step (doppler_step),
     .announce     (announce),
     .first        (first),
+    .integ_live   (integ_live),
     .phasor       (base_dop_phasor)
   );
 
