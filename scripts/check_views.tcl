@@ -104,4 +104,49 @@ foreach port [all_outputs] {
   puts $table [join [list [get_full_name $port] output [figure $late max] [figure $early min]] \t]
 }
 close $table
+
+# On the layout side of a level with partitions, the arcs whose worst path
+# meets a partition pin, for the record of how the views treat them
+if {$side eq "layout" && [llength [get_cells -quiet -filter "ref_name == xcorr_part" *]]} {
+  set partitions [lmap cell [get_cells -filter "ref_name == xcorr_part" *] {get_full_name $cell}]
+  proc partition_pin {pin} {
+    set name [get_full_name $pin]
+    foreach instance $::partitions {
+      if {[string first "$instance/" $name] == 0} { return $name }
+    }
+    return ""
+  }
+
+  proc worst_of {paths} {
+    set worst [lindex $paths 0]
+    foreach path $paths {
+      if {[get_property $path slack] < [get_property $worst slack]} { set worst $path }
+    }
+    return $worst
+  }
+
+  set table [open [file rootname $::env(TABLE)]_partition_arcs.tsv w]
+  puts $table "port\tfigure\tpartition_pin"
+  foreach port $inputs {
+    foreach {figure delay} {late max early min} {
+      set paths [find_timing_paths -from $port -path_delay $delay]
+      if {![llength $paths]} { continue }
+      set worst [worst_of $paths]
+      set pin [partition_pin [get_property $worst endpoint]]
+      if {$pin ne ""} { puts $table [join [list [get_full_name $port] $figure $pin] \t] }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach {figure delay} {late max early min} {
+      set paths [find_timing_paths -from $clock -to $port -path_delay $delay]
+      if {![llength $paths]} { continue }
+      set worst [worst_of $paths]
+      set start [get_property $worst startpoint]
+      set pin [partition_pin $start]
+      if {$pin ne ""} { puts $table [join [list [get_full_name $port] $figure $pin] \t] }
+    }
+  }
+  close $table
+}
+
 puts "check_views: $level $side $corner, [llength $inputs] inputs and [llength [all_outputs]] outputs timed at a period of $period ns"
