@@ -60,14 +60,15 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/template_len"
     ],
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
       "+test=tag",
-      "+test=marks",
+      "+test=marks,template_len",
       "+test=longint",
       "+test=backpressure",
       "+test=axi",

@@ -67,13 +67,14 @@
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/template_len"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=tag",
-      "+test=marks",
+      "+test=marks,template_len",
       "+test=longint",
       "+test=backpressure",
       "+test=axi",

@@ -4,6 +4,7 @@ import numpy as np
 import pytest
 
 import gen_cases
+import gen_template_len
 import xcorr_model as model
 
 
@@ -270,6 +271,59 @@ def test_realignment_near_segment_end_is_refused(mark):
         model.time_base([0, mark], 2000, 64, 2)
 
 
+# a TEMPLATE_LEN write in the stream
+def test_length_lowered_before_boundary_rejoins_without_it():
+    timing = model.time_base([0, 129], 400, 64, 2, change=(128, 1))
+    assert starts(timing) == [0, 129, 257]
+    assert [segment.index for segment in timing.segments] == [0, 1, 0]
+    assert timing.realignments == [0]
+
+
+def test_length_lowered_after_boundary_gives_two_announcements():
+    timing = model.time_base([0, 129], 300, 64, 2, change=(129, 1))
+    assert starts(timing) == [0, 128, 129, 257]
+    assert [segment.announced for segment in timing.segments] == [0, 128, 129, 273]
+    assert [segment.integration for segment in timing.segments] == [0, 0, 1, 1]
+    assert timing.realignments == [0]
+
+
+def test_length_lowered_after_mark_realigns():
+    timing = model.time_base([0, 129], 300, 64, 2, change=(130, 1))
+    assert starts(timing) == [0, 128, 129, 257]
+    assert timing.realignments == [0, 129]
+
+
+def test_length_lowered_below_position_wraps_at_once():
+    timing = model.time_base([0], 600, 64, 2, change=(300, 1))
+    assert starts(timing) == [0, 128, 256, 284, 412, 540]
+    assert [segment.announced for segment in timing.segments][3:] == [300, 428, 556]
+    assert timing.missed_marks == 3
+
+
+@pytest.fixture(scope="module")
+def template_len_results():
+    return gen_template_len.build(2)[3]
+
+
+@pytest.mark.parametrize("offset, alignment, integration", [
+    (-4, 0, 1), (0, 0, 1), (1, 0, 1), (2, 1, 0), (4, 1, 0)])
+def test_timed_write_invalidates_integration_in_progress(template_len_results, offset, alignment, integration):
+    result = template_len_results[offset]
+    assert {(dump.alignment, dump.integration) for dump in result.dumps if dump.taken} == {(alignment, integration)}
+
+
+def test_timed_write_before_pending_dump_is_refused():
+    samples = np.zeros((8 * 600, 3), dtype=np.int64)
+    samples[0, 2] = 1
+    with pytest.raises(model.TimingDependent):
+        model.run([(0x0008, 1), (0x0004, 1)], samples, [(8 * 300, 0x0008, 2)])
+
+
+def test_only_template_len_writes_are_timed():
+    with pytest.raises(ValueError):
+        model.run([(0x0004, 1)], np.zeros((16, 3), dtype=np.int64), [(8, 0x000C, 3)])
+
+
 def test_doppler_phasors():
     segment = model.Segment(0, 0, 0, 0, 0, 2, False)
     assert segment.phasors([0, 0x2AAAAAAB, 0x80000000, 0xD5555555]) == [0, 0x55, 0x00, 0xAA]
@@ -324,3 +378,14 @@ def test_case_files_are_current(name, tmp_path):
         assert committed.read_text() == (tmp_path / name).with_suffix(suffix).read_text()
     _, problems = model.check_case(CASES / name)
     assert problems == []
+
+
+def test_template_len_files_are_current(tmp_path):
+    for integ_len in gen_template_len.INTEG_LENGTHS:
+        writes, samples, timed, results = gen_template_len.build(integ_len)
+        gen_template_len.write_files(tmp_path, f"integ{integ_len}", writes, samples, timed, results)
+    written = sorted(path.name for path in tmp_path.iterdir())
+    committed = sorted(path.name for path in gen_template_len.FOLDER.iterdir() if path.suffix != ".rst")
+    assert written == committed
+    for name in written:
+        assert (gen_template_len.FOLDER / name).read_text() == (tmp_path / name).read_text(), name

@@ -1,3 +1,5 @@
+import bisect
+import itertools
 import math
 import sys
 from dataclasses import dataclass, field
@@ -26,6 +28,14 @@ CUT_MARGIN = 40
 MAX_LANES = 24
 CYCLES_PER_SAMPLE = 235 / 64
 RESTART_LATENCY = 4
+
+# A timed write takes effect in the cycle in which the time base takes its
+# sample, before the decision on that sample. The 32 cycles for which a
+# realignment holds its first segment are counted as 32 samples, so a stream
+# with such a write must offer a sample in every cycle around it.
+REALIGN_QUIET = 32
+RING_SLOTS = 512
+TEMPLATE_LEN_ADDRESS = 0x0008
 
 
 class TimingDependent(ValueError):
@@ -233,12 +243,26 @@ class Timing:
     missed_marks: int
 
 
-def time_base(mark_slots, slot_count, template_len, integ_len, enabled=True):
+def time_base(mark_slots, slot_count, template_len, integ_len, enabled=True, change=None):
     segments = []
     realignments = []
     missed = 0
     if not enabled:
         return Timing(segments, realignments, missed)
+
+    # a change (slot, length) holds for every decision from that slot on
+    def length(slot):
+        if change is not None and slot >= change[0]:
+            return change[1]
+        return template_len
+
+    # first unmarked slot past the window, which may come at once where the
+    # length is lowered below the position
+    def wrap_slot(start):
+        slot = start + CHIPS * template_len + WINDOW
+        if change is None or slot < change[0]:
+            return slot
+        return max(change[0], start + CHIPS * change[1] + WINDOW)
 
     position = 0
     start = None
@@ -256,13 +280,17 @@ def time_base(mark_slots, slot_count, template_len, integ_len, enabled=True):
         if start >= slot_count:
             break
 
-        expected = start + CHIPS * template_len
+        wrap = wrap_slot(start)
         mark = mark_slots[position] if position < len(mark_slots) else None
-        early = mark is not None and mark < expected - WINDOW
-        for number in range(template_len):
+        if mark is not None and mark > wrap:
+            mark = None
+        outside = mark is not None and abs(mark - start - CHIPS * length(mark)) > WINDOW
+        for number in itertools.count():
             slot = start + CHIPS * number
-            if slot >= slot_count or (early and slot >= mark):
+            if slot >= slot_count or slot >= wrap or (mark is not None and slot >= mark):
                 break
+            if number > 0 and number >= length(slot):
+                continue
             integration, index = divmod(count, integ_len)
             segments.append(Segment(
                 start=slot,
@@ -275,16 +303,16 @@ def time_base(mark_slots, slot_count, template_len, integ_len, enabled=True):
             ))
             count += 1
 
-        if early:
+        if mark is not None and outside:
             start = None
-        elif mark is not None and mark <= expected + WINDOW:
+        elif mark is not None:
             position += 1
             start = mark
             held = mark
-        elif expected + WINDOW < slot_count:
+        elif wrap < slot_count:
             missed += 1
-            start = expected
-            held = expected + WINDOW
+            start = wrap - WINDOW
+            held = wrap
         else:
             break
 
@@ -317,6 +345,31 @@ def time_base(mark_slots, slot_count, template_len, integ_len, enabled=True):
     return Timing(segments, realignments, missed)
 
 
+def invalidate(timing, openings, slot, sample):
+    firsts = {}
+    for segment in timing.segments:
+        firsts.setdefault(segment.alignment, segment)
+
+    def announced_before(segment):
+        if firsts[segment.alignment] is segment:
+            return openings[segment.start] + REALIGN_QUIET < sample
+        return segment.announced < slot
+
+    earlier = [segment for segment in timing.segments if announced_before(segment)]
+    for segment in earlier:
+        if segment.dump and slot < segment.start + RING_SLOTS:
+            raise TimingDependent(
+                f"write at slot {slot} may come before the dump announced at slot {segment.announced}")
+
+    # An integration that an announcement opens in the cycle of the write
+    # stays valid, since the write counts against the one that it ends.
+    if earlier:
+        last = earlier[-1]
+        for segment in timing.segments:
+            if segment.first and (segment.alignment, segment.integration) == (last.alignment, last.integration + 1):
+                segment.dump = False
+
+
 def cut_reach(gap):
     cycles = gap * SLOT_SAMPLES * CYCLES_PER_SAMPLE + RESTART_LATENCY + 1
     return min(LAGS, MAX_LANES * math.ceil(cycles / CHIPS))
@@ -347,15 +400,28 @@ class Result:
         return [word for row in self.magnitude for word in row]
 
 
-def run(writes, samples):
+def run(writes, samples, timed=()):
     registers = Registers()
     for address, data in writes:
         registers.write(address, data)
 
     samples = np.asarray(samples, dtype=np.int64).reshape(-1, 3)
     closes, mark_slots = slot_plan(samples[:, 2])
+    if len(timed) > 1 or any(address & 0xFFFC != TEMPLATE_LEN_ADDRESS for _, address, _ in timed):
+        raise ValueError("only one write, to TEMPLATE_LEN, can be timed")
+    openings = [0] + [int(close) + 1 for close in closes]
+    change = None
+    if timed:
+        sample, address, data = timed[0]
+        written = Registers()
+        written.write(address, data)
+        slot = bisect.bisect_left(openings, sample)
+        change = (slot, written.template_len)
     timing = time_base(mark_slots, len(closes), registers.template_len,
-                       registers.integ_len, registers.enabled)
+                       registers.integ_len, registers.enabled, change)
+    if timed:
+        invalidate(timing, openings, slot, sample)
+        registers.write(address, data)
 
     decimated = []
     for carrier in range(CARRIERS):

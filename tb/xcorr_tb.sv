@@ -273,6 +273,10 @@ module xcorr_tb;
   int epoch_start_slot[$];
   longint slot_close_edge[int];
 
+  // a TEMPLATE_LEN write as the time base takes it, from its first cycle
+  longint length_change_edge;
+  int length_change_value;
+
   function automatic void clear_time_base();
     slot_count = 0;
     slot_fill = 0;
@@ -288,6 +292,7 @@ module xcorr_tb;
     segments.delete();
     epoch_start_slot.delete();
     slot_close_edge.delete();
+    length_change_edge = 0;
   endfunction
 
   function automatic void announce(input int start_slot);
@@ -391,15 +396,25 @@ module xcorr_tb;
   bit in_ready_seen;
   bit mark_alone;
   bit flood;
+  bit stream_full_rate;
+  int stream_hold;
+  longint stream_release_edge;
+  longint stream_edges[];
 
   function automatic void watch_ingress();
     bit mark;
+    if (length_change_edge > 0 && edge_count >= length_change_edge) begin
+      template_length = length_change_value;
+      template_end = template_start + 128 * template_length;
+      length_change_edge = 0;
+    end
     if (in_valid && in_ready_seen && !core_in_reset && core_reset_acted) begin
       mark = time_mark || pending_mark;
       pending_mark = 0;
       if (stream_on && stream_next < stream_length) begin
         if (stream_next == 0) stream_first_edge = edge_count;
         stream_last_edge = edge_count;
+        if (stream_next < stream_edges.size()) stream_edges[stream_next] = edge_count;
         stream_next++;
       end
       accept_sample(mark);
@@ -417,7 +432,8 @@ module xcorr_tb;
     in_q = 16'($urandom);
     if (flood && !stream_on) in_valid = 1'b1;
     if (stream_on) begin
-      if (stream_next < stream_length && stream_cycle >= (longint'(stream_next) * 235) / 64) begin
+      if (stream_next < stream_length && (stream_full_rate || stream_cycle >= (longint'(stream_next) * 235) / 64)
+          && !(stream_next == stream_hold && edge_count + 1 < stream_release_edge)) begin
         word = stream_data[stream_next];
         in_valid = 1'b1;
         in_i = word[31:16];
@@ -862,18 +878,20 @@ module xcorr_tb;
   bit case_loaded;
 
   task automatic load_case(input string name);
-    string base;
+    load_vectors({"tests/cases/", name}, {"tests/cases/", name}, name);
+  endtask
+
+  task automatic load_vectors(input string stream_base, input string result_base, input string name);
     int checked_words;
-    base = {"tests/cases/", name};
     case_loaded = 0;
     foreach (case_config[index]) case_config[index] = '1;
     foreach (case_samples[index]) case_samples[index] = '1;
     foreach (case_reports[index]) case_reports[index] = '1;
     foreach (case_magnitude[index]) case_magnitude[index] = '1;
-    $readmemh({base, ".cfg"}, case_config);
-    $readmemh({base, ".smp"}, case_samples);
-    $readmemh({base, ".exp"}, case_reports);
-    $readmemh({base, ".mag"}, case_magnitude);
+    $readmemh({stream_base, ".cfg"}, case_config);
+    $readmemh({stream_base, ".smp"}, case_samples);
+    $readmemh({result_base, ".exp"}, case_reports);
+    $readmemh({result_base, ".mag"}, case_magnitude);
     config_count = 0;
     while (config_count < 16384 && case_config[config_count][47:32] != 16'hffff) config_count++;
     sample_count = 0;
@@ -1351,6 +1369,7 @@ module xcorr_tb;
 
   `include "xcorr_tb_axi.svh"
   `include "xcorr_tb_reset.svh"
+  `include "xcorr_tb_template_len.svh"
 
   // memory test, then normal traffic
   task automatic run_mbist();
@@ -1439,6 +1458,26 @@ module xcorr_tb;
     end
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "tag": run_tag();
+      "marks": run_marks();
+      "longint": run_longint();
+      "backpressure": run_backpressure();
+      "axi": run_axi();
+      "reset_core": run_reset_core();
+      "reset_axi": run_reset_axi();
+      "reset_both": run_reset_both();
+      "reset_sweep": run_reset_sweep();
+      "mbist": run_mbist();
+      "mark_reset": run_mark_reset();
+      "segment_wait": run_segment_wait();
+      "template_len": run_template_len();
+      default: fail($sformatf("unknown test %0s", name));
+    endcase
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
@@ -1476,6 +1515,9 @@ module xcorr_tb;
     stream_next = 0;
     mark_alone = 0;
     flood = 0;
+    stream_full_rate = 0;
+    stream_hold = -1;
+    stream_release_edge = 0;
     in_ready_seen = 0;
     rpt_valid_seen = 0;
     rpt_data_seen = 64'h0;
@@ -1500,22 +1542,30 @@ module xcorr_tb;
     clear_shadows();
     clear_time_base();
     if ($value$plusargs("test=%s", test_name) == 0) test_name = "workload";
-    case (test_name)
-      "workload": run_workload();
-      "tag": run_tag();
-      "marks": run_marks();
-      "longint": run_longint();
-      "backpressure": run_backpressure();
-      "axi": run_axi();
-      "reset_core": run_reset_core();
-      "reset_axi": run_reset_axi();
-      "reset_both": run_reset_both();
-      "reset_sweep": run_reset_sweep();
-      "mbist": run_mbist();
-      "mark_reset": run_mark_reset();
-      "segment_wait": run_segment_wait();
-      default: fail($sformatf("unknown test %0s", test_name));
-    endcase
+    begin
+      string names[$];
+      int first;
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          names.push_back(test_name.substr(first, index - 1));
+          first = index + 1;
+        end
+      end
+
+      // every run starts with both resets, so only the drive is restored between runs
+      foreach (names[index]) begin
+        if (index > 0) begin
+          stream_on = 0;
+          flood = 0;
+          mark_alone = 0;
+          report_policy = REPORT_READY;
+          ready_percent = 100;
+          wait_cycles(1);
+        end
+        run_test(names[index]);
+      end
+    end
     finish_run();
   end
 
