@@ -344,16 +344,23 @@ earliest slot of the following window. A slot needs at least one accepted
 sample, so that is at least 96 cycles, and the staging has always ended when it
 is used. There is one exception. A write that lowers ``TEMPLATE_LEN`` can take
 effect in the cycle between a segment boundary and a marked sample that falls
-into the new, shorter window, and the time base then announces in two
-consecutive cycles. The second announcement takes staging registers that are
-not yet loaded. The write invalidates that integration, and the next one
-starts with a first segment, so no reported result uses those phasors, but
-the assertion below fails in that case. The sums take ``DOPPLER_STEP`` as it stands in their cycle. A write to
-it invalidates the integration in progress (see Validity of results), and the
-next integration starts with a first segment, whose staging takes the new value.
-The phasors of a valid integration therefore follow the rule above. An assertion
-in the RTL fails where an announcement that is not a first segment finds a
-staging register that has not been loaded since the previous announcement.
+into the new, shorter window, and the time base then announces the boundary
+and, in the next cycle, the rejoin at the mark. Each announcement therefore
+restarts the schedule above at cycle *A* + 1, and the phases that the second
+announcement starts are formed in full from its own restart. Where the rejoin
+is a first segment (the boundary was the last segment of its integration), the
+integration that it opens is valid and is dumped with those phases. Where it is
+not, the write has invalidated its integration, whose phasors are never used.
+
+The sums take ``DOPPLER_STEP`` as it stands in their cycle. A write to it
+invalidates the integration in progress (see Validity of results), and the
+next integration starts with a first segment, whose staging takes the new
+value. The phasors of a valid integration therefore follow the rule above. An
+assertion in the RTL checks every announcement that is neither a first segment
+nor of an integration already invalidated by a write, a reset, a realignment or
+the memory test: four lookups must have come since the previous announcement,
+and each staging register must hold the table's value at the current phase of
+its hypothesis.
 
 Validity of results
 -------------------

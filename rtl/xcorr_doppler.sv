@@ -24,16 +24,18 @@ module xcorr_doppler (
   logic signed [15:0] cos_value;
   logic signed [15:0] sin_value;
 
-  // nothing here has a reset, since the schedule fills from announce within
-  // five cycles and the first announcement after any reset is a first segment,
-  // which takes the constant phasor and rewrites every phase
+  // Nothing here has a reset, since the schedule empties within five cycles
+  // and the first announcement after any reset is a first segment, which takes
+  // the constant phasor and rewrites every phase. An announcement restarts the
+  // schedule at hypothesis 0, because a template start can follow a segment
+  // boundary in the next cycle and must advance every phase from its restart.
   always_ff @(posedge clk) begin
-    schedule <= {schedule[3:0], announce};
+    schedule <= announce ? 5'd1 : {schedule[3:0], 1'b0};
   end
 
   // the adder's select is decoded a cycle early to keep it off the adder path
   always_ff @(posedge clk) begin
-    hypothesis <= {schedule[1] | schedule[2], schedule[0] | schedule[2]};
+    hypothesis <= announce ? 2'd0 : {schedule[1] | schedule[2], schedule[0] | schedule[2]};
   end
 
   assign advance = |schedule[3:0];

@@ -26,6 +26,7 @@
     longint handshake_edge;
     longint effect_edge;
     longint waited;
+    longint reported_edge;
     logic [15:0] address;
     logic [31:0] data;
     logic [31:0] status;
@@ -105,12 +106,15 @@
       @(clk_tick);
       waited++;
     end
-    wait_cycles(SEARCH_MARGIN);
-    compare_reports(name);
+    // the window is read while the margin for extra report words runs
+    reported_edge = edge_count;
     for (int index = 0; index < 1024; index++)
       if (case_magnitude[index] != 32'hffff_ffff)
         read_ok(magnitude_address(index / 256, index % 256), window[index]);
     compare_window(name);
+    if (edge_count < reported_edge + SEARCH_MARGIN)
+      wait_cycles(reported_edge + SEARCH_MARGIN - edge_count);
+    compare_reports(name);
 
     read_ok(ADDR_STATUS, status);
     if (status != {25'h0, report_words.size() > 0, 5'h0, realign_count > realigns_before})
