@@ -1,6 +1,6 @@
 # long deck runs on the final top GDS, kept out of the whole run for their time
 # and memory; each passes only on a clean report
-.PHONY: antenna-strict antenna-strict-fault drc-extra-rules drc-merged
+.PHONY: antenna-strict antenna-strict-fault drc-extra-rules drc-merged drc-merged-markers drc-merged-markers-fault
 
 antenna-strict: build/xcorr_top/final.gds
 	bash scripts/signoff_extra/antenna_strict.sh $< xcorr_top build/checks/antenna-strict
@@ -28,3 +28,28 @@ drc-merged: build/xcorr_top/final.gds build/xcorr_part/final.gds
 	for d in xcorr_top xcorr_part; do ln -s $(CURDIR)/build/$$d $(MERGED_ROOT)/build/$$d; done
 	cd $(MERGED_ROOT) && signoff run signoff/xcorr_top_merged_drc.toml --only drc -j $(THREADS) \
 	  --out $(CURDIR)/build/signoff/xcorr_top_merged_drc
+
+# Sign-off takes the kit's SRAMs at the top as black boxes but checks those
+# inside a merged partition, whose own GDS holds them. This check places every
+# marker of the merged run and fails on one outside the kit's SRAMs.
+MERGED_REPORTS = $(wildcard build/signoff/xcorr_top_merged_drc/drc/*.lyrdb)
+SRAM_LEFS = $(foreach size,16 32 64,$(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x$(size)_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x$(size)_c2_bm_bist.lef)))
+merged_markers = $(PYTHON) scripts/signoff_extra/merged_markers.py --top-def build/xcorr_top/final.def \
+  --part-def build/xcorr_part/final.def --lef $(SRAM_LEFS) --reports $(1)
+
+drc-merged-markers:
+	test -n "$(MERGED_REPORTS)" || { echo "no report of the merged DRC run; run make drc-merged first"; exit 1; }
+	mkdir -p build/checks && $(call merged_markers,$(MERGED_REPORTS)) > build/checks/merged_markers.txt; \
+	  status=$$?; cat build/checks/merged_markers.txt; exit $$status
+
+# one marker of the run moved into the top's own logic must fail
+drc-merged-markers-fault:
+	test -n "$(MERGED_REPORTS)" || { echo "no report of the merged DRC run; run make drc-merged first"; exit 1; }
+	rm -rf build/checks/merged-markers-fault && mkdir -p build/checks/merged-markers-fault
+	for report in $(MERGED_REPORTS); do cp $$report build/checks/merged-markers-fault/; done
+	report=$$(grep -l 'edge-pair: (' build/checks/merged-markers-fault/*.lyrdb | head -n 1); \
+	  sed -i '0,/edge-pair: (\([0-9.]*\),\([0-9.]*\);/s//edge-pair: (2000.000,300.000;/' $$report
+	! $(call merged_markers,build/checks/merged-markers-fault/*.lyrdb) > build/checks/merged-markers-fault/check.log
+	cat build/checks/merged-markers-fault/check.log
+	grep -q '^MISS .* at (2000.000, 300.000) lies outside every kit SRAM' build/checks/merged-markers-fault/check.log
