@@ -48,10 +48,10 @@ gds = "build/xcorr_part/final.gds"
 lib = { slow_1p08V_125C = "build/xcorr_part/xcorr_part_slow_1p08V_125C.lib", typ_1p20V_25C = "build/xcorr_part/xcorr_part_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/xcorr_part/xcorr_part_fast_1p32V_m40C.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "xcorr_part/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
-reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low and leaves the partitions' scan inputs undefined"
+reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low and leaves the partitions' scan inputs undefined, and the stitch drives them from lockup latches that the RTL lacks; with scan_en low a partition reads no scan input (its own comparison holds scan_en at 0 and leaves scan_in free), so the functional comparison takes them as 0"
 
 [[crossing]]
 scheme = "synchroniser"
