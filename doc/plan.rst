@@ -640,3 +640,113 @@ straps and the partitions' Metal5, which neither level's own analysis sees. A
 flat drop and electromigration run of the whole grid, fed at the six taps per
 rail and loaded with the four partitions' currents, must therefore also meet
 1.6% and 48%.
+
+Decoupling
+----------
+
+Release 1.3 gives each level explicit decoupling cells (``sg13g2_decap_8``)
+of at least five times the capacitance that it switches in one cycle at the
+workload. A
+cycle that took its whole charge from that capacitance alone would then pull
+the local supply down by no more than a sixth of VDD before the grid delivers
+any. The capacitance of the logic itself and of the grid comes on top and is
+not counted.
+
+The switched capacitance of a level is its power at the workload divided by
+V\ :sup:`2` f, with V the slow corner's 1.08 V, at which sign-off takes the
+power, and f the core clock of 117.5 MHz. The powers are those of sign-off's
+power check (``func``, workload run, slow corner) in the release run of
+release 1.2.1, commit ``72ff718``. The partition draws 18.890 mW. The top draws
+84.738 mW with its partitions, each of which counts there with the same
+18.890 mW. The top's own logic and its two magnitude SRAMs therefore draw
+84.738 mW less four times 18.890 mW, which is 9.178 mW. The figures are
+derived again from the final powers before the cells are placed.
+
+``sg13g2_decap_8`` is 3.36 x 3.78 um (12.70 um2). It holds one NMOS of 0.84 um
+and one PMOS of 2.0 um width, both of 1.0 um length in two fingers, each with
+its gate on the opposite rail, which gives 2.84 um2 of gate. Both channels are
+inverted at any supply in use, and the capacitance changes by less than 0.5%
+between 1.08 V and 1.2 V. ``scripts/decap_capacitance.py`` reads the devices
+from the PDK's cell netlist and the size from its LEF, and measures one cell
+between VDD and VSS in ngspice on the PDK's transistor models, by an AC
+analysis at 117.5 MHz. It writes its decks and logs into ``build/decap``.
+
+.. list-table:: Capacitance of one ``sg13g2_decap_8``
+   :header-rows: 1
+
+   * - corner
+     - models and temperature
+     - at 1.08 V
+     - at 1.2 V
+   * - slow
+     - ``mos_ss``, 125 C
+     - 33.77 fF (2.66 fF/um2)
+     - 33.92 fF (2.67 fF/um2)
+   * - typical
+     - ``mos_tt``, 25 C
+     - 35.40 fF (2.79 fF/um2)
+     - 35.47 fF (2.79 fF/um2)
+   * - fast
+     - ``mos_ff``, -40 C
+     - 36.93 fF (2.91 fF/um2)
+     - 36.93 fF (2.91 fF/um2)
+
+The figures per um2 are of cell area. Per um2 of gate they are 11.9 to
+13.0 fF, against an oxide capacitance of 15.4 fF/um2 (NMOS) and 17.5 fF/um2
+(PMOS) from the models' oxide thickness. The first estimate of about 2.9 fF
+per um2 of cell holds at the fast corner only, and the slow corner gives 8%
+less. The decoupling is sized with the slow corner at 1.08 V, which is the
+corner of the power and the smallest capacitance.
+
+The free area of a level is the area of its standard-cell rows less the rows
+under placement blockages (the top's channels) and less the placed standard
+cells with fill left out. No row runs under an SRAM, a partition or their
+halos. ``scripts/row_area.py`` counts these
+from the final DEF of each level. In the layouts of release 1.2.1 the fill
+covers exactly the free area that it gives.
+
+.. list-table:: Decoupling of each level, from release 1.2.1
+   :header-rows: 1
+
+   * - figure
+     - ``xcorr_part``
+     - ``xcorr_top``, its own logic
+   * - power at the workload
+     - 18.890 mW
+     - 9.178 mW
+   * - switched capacitance
+     - 137.8 pF
+     - 67.0 pF
+   * - explicit decoupling, at least
+     - 689 pF
+     - 335 pF
+   * - ``sg13g2_decap_8`` cells of 33.767 fF
+     - 20,410
+     - 9,917
+   * - their area
+     - 259,223 um2
+     - 125,954 um2
+   * - row area
+     - 1,313,930 um2
+     - 2,107,654 um2
+   * - rows under placement blockages
+     - none
+     - 100,590 um2
+   * - placed standard cells, fill left out
+     - 549,754 um2
+     - 674,712 um2
+   * - free row area
+     - 764,176 um2
+     - 1,332,352 um2
+   * - decoupling's share of the free area
+     - 34%
+     - 9.5%
+
+With the decoupling, standard cells take 62% of the partition's rows instead
+of 42%, and 40% of the top's open rows instead of 34%. The cells' gate leakage
+at the slow corner and 1.08 V is 0.19 nA a cell, about 4 uW in a partition
+and 2 uW at the top.
+
+No dynamic drop analysis runs on the machines that build this design.
+Sign-off's drop check and the flat supply run are both static, so the
+decoupling rests on this estimate alone.
