@@ -6,7 +6,8 @@ The plan was reviewed before design work began, against the requirements alone,
 by reviewers who had no part in it. Each finding gives a concrete failing case.
 A second review of the plan added the cases S1 to S6, and the review of
 release 1.2's area and power recovery, before its design work, the cases R11
-to R15. The table keeps each
+to R15. R16 was found in release 1.2's mutant analysis, and the review of
+release 1.2.1's plan added R17 and R18. The table keeps each
 finding that held, the change that answers it, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``) or project
 scripts; a row whose covering check is incomplete says so and stands in the
@@ -218,12 +219,46 @@ pending list.
      - Found in release 1.2's mutant analysis, after the review: a write that
        lowers ``TEMPLATE_LEN`` between a segment boundary and a marked sample
        in the new window gives two announcements in consecutive cycles, so the
-       96-slot spacing of R15 does not hold there and the Doppler staging is
-       read before it is loaded.
-     - low
-     - None in release 1.2. The write invalidates that integration and the
-       next starts with a first segment, so no reported result changes; the
-       specification states the exception and the staging assertion fails on
-       it.
-     - a simulation outside the bench (``tb/README.rst``, the ``last_iseg``
-       survivor); open
+       96-slot spacing of R15 does not hold there. The Doppler schedules of the
+       two announcements overlap, and where the boundary is the last segment
+       of its integration (``INTEG_LEN`` 2) the rejoin opens an integration
+       that is dumped with wrong phases: every report and magnitude word of it
+       differed from the model.
+     - medium
+     - Release 1.2.1: an announcement restarts the Doppler schedule at
+       hypothesis 0, so the second announcement forms every phase from its
+       own restart. The specification states the case.
+     - ``template_len`` (after ``marks``) in every bench run of the release
+       run at both levels (``runs/release_1_2_1.rst``); it failed with the
+       release 1.2 RTL
+   * - R17
+     - A logic fault found by the new run had no release to go into, since
+       release 1.3 keeps the RTL, the mutant draw and the figures of release
+       1.2.1.
+     - medium
+     - The fault of R16 is fixed in the RTL of release 1.2.1, which was then
+       synthesized, laid out and run through the whole sign-off of both
+       levels with a new mutant draw, equivalence included. The partition's
+       netlist and layout did not change and it passed. The top's were
+       rebuilt; its run failed on its mutants, as in release 1.2, and on the
+       ``rtl`` comparison of the partitions' scan inputs, which the
+       configuration of ``11271e6`` answers.
+     - ``runs/release_1_2_1.rst``
+   * - R18
+     - The restated staging assertion rested on a false premise: with
+       ``INTEG_LEN`` 2 the rejoin one cycle after the last segment's boundary
+       opens an integration that is dumped, and a rule for integrations that
+       can still be dumped, as first worded, dropped the exemption of first
+       segments.
+     - medium
+     - First segments and announcements of integrations already invalidated
+       (``integ_live`` of the time base low) are exempt. At every other
+       announcement four lookups must have come since the previous one, and
+       each staging word must equal the table's value at its hypothesis's
+       current phase, computed in the assertion through copies of the table.
+       The run writes ``TEMPLATE_LEN`` in every cycle from four before to four
+       after an announcement at ``INTEG_LEN`` 2 and 3 and checks the next
+       dumped integration at the ports.
+     - ``template_len`` and the assertion in every bench run of the release
+       run (``runs/release_1_2_1.rst``); the assertion was seen to fail on a
+       table read from the wrong phase (``tb/README.rst``)

@@ -15,8 +15,8 @@ The tables of figures in this document are generated from the final build by
 parasitics of both levels, the sign-off reports and the results of the
 project's own checks. The first line of ``doc/integration_figures.rst`` names
 the build. The generator stops without writing where an input is missing or
-belongs to another layout. The figures here are those of release 1.2, commit
-``71b74ed``, made with ``make integration-figures RELEASE=1`` in the checkout
+belongs to another layout. The figures here are those of release 1.2.1, commit
+``72ff718``, made with ``make integration-figures RELEASE=1`` in the checkout
 of the release run.
 
 Status
@@ -95,12 +95,20 @@ every register, where ``func`` bounds only its wire into the synchronizer. The
 ``capture`` model therefore carries setup (recovery) and hold (removal) arcs
 on ``rst_n``, and the chip times its scan capture with it. ``make
 check-views`` compares it with the layout in ``capture`` as well. In release
-1.2 its recovery arc on ``rst_n`` at the slow corner asks 57 ps more than the
-layout, over the check's tolerance of 25 ps; the arc is on the safe side, and
-every other port is within 11.6 ps (``runs/release_1_2.rst``). The 57 ps come
-from the timing-model writer's handling of the late data and early clock
-derates together; written without derates the arc agrees with the layout
-within 3 ps (``runs/views_capture_1.rst``).
+1.2.1 every view lies within 8.6 ps of the layout at the slow corner and
+4.2 ps at the fast, the ``capture`` model included, and its ``rst_n``
+recovery arc, whose worst path ends at ``u_part3/rst_n``, within 1.5 ps. On
+release 1.2's layout the same arc came out 57.0 ps pessimistic, over the
+check's tolerance of 25 ps, because the timing-model writer counted the early
+clock derate a second time on the clock arrival at ``u_part0``'s clock pin
+(``runs/views_capture_1.rst``, ``runs/views_capture_2.rst``). The writer is
+unchanged, so a later layout can show that pessimism again, and the check
+runs at every hand-off. ``make views-partition-arcs`` lists the arcs of the
+top whose worst path meets a partition pin (``rst_n``, ``scan_en`` and the
+eight ``scan_out`` ports) with view minus layout. ``make handoff`` gathers
+every view with the reports of the view and constraint checks in
+``build/handoff/reports``, and exits with an error after gathering if either
+check failed.
 
 Parasitics
 ----------

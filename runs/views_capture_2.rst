@@ -90,13 +90,50 @@ The ``scan_out`` arcs lie within 7.3 ps at the slow corner and 1.7 ps at the
 fast corner, and the ``scan_en`` setup arc into the same partition agrees
 exactly. Only the recovery arc of ``rst_n`` carries the doubled derate.
 
+On release 1.2.1's layout
+=========================
+
+Release 1.2.1 rebuilt the top's layout for the Doppler fix. Its release run
+(``runs/release_1_2_1.rst``) ran ``make handoff``, ``make
+views-partition-arcs`` and ``make views-attempts`` in the release checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - attempt 1, the flow's
+     - attempt 2, open writer
+     - attempt 3, partitions flat
+   * - ``xcorr_part``, slow and fast
+     - 2.9, 1.1
+     - 489.1, 193.6
+     - (top only)
+   * - ``xcorr_top``, slow and fast
+     - 8.6, 4.2
+     - 7042.7, 5286.7
+     - 8.4, 4.2
+   * - ``xcorr_top`` ``capture``, slow and fast
+     - 8.6, 4.2
+     - 22000.5, 20244.5
+     - 8.4, 4.2
+
+Every view of the flow passes its check. The worst recovery path of ``rst_n``
+now ends at ``u_part3/rst_n``, and view minus layout on that arc is -0.5 ps at
+the slow corner and 1.5 ps at the fast. The arcs whose worst path meets a
+partition pin are ``rst_n`` (``capture``), ``scan_en`` (3.2 ps) and the
+``scan_out`` ports (at most 8.6 ps). The doubled early derate does not show
+on this layout; the writer is the same, so it can return with another
+layout, and the view check runs at every hand-off.
+
 Outcome
 =======
 
-No attempt agrees within 25 ps everywhere. The flow keeps the router's writer
-with the partitions as views, which misses on this one arc only. The miss
-stands in ``signoff/pending`` as ``views_capture_rst_n``: the capture view is
-pessimistic by 57.0 ps on the ``rst_n`` recovery at the slow corner, an arc
-timed on the 40 ns scan clock. ``make handoff`` gathers every view with the
-reports of the view and constraint checks and then exits with an error on
-this miss.
+On release 1.2's layout no attempt agreed within 25 ps everywhere: the flow's
+writer and the flat session missed on the ``rst_n`` recovery arc alone
+(57.0 ps), and the open writer everywhere. On release 1.2.1's layout the
+flow's writer and the flat session both pass. The flow keeps its writer, with
+the partitions as views, since the flat session gives the same figures
+within 0.2 ps and the open writer misses everywhere. No row stands in
+``signoff/pending`` for the views. ``make handoff`` gathers every view with
+the reports of the view and constraint checks, and would exit with an error
+after gathering if either failed.
