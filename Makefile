@@ -19,8 +19,8 @@ FLOW_COMMON := flow/kit.tcl flow/open.tcl scripts/spef_corner.py $(ROUTER_OPTION
 .DELETE_ON_ERROR:
 .PHONY: all test FORCE
 .PHONY: synth-part synth-top equivalence-part
-.PHONY: floorplan-part scan-part grid-part place-global-part place-part picture-part
-.PHONY: floorplan-top scan-top grid-top place-global-top place-top picture-top
+.PHONY: floorplan-part scan-part grid-part spares-part place-global-part place-part picture-part
+.PHONY: floorplan-top scan-top grid-top spares-top place-global-top place-top picture-top
 .PHONY: cts-part route-part eco-part views-part report-part gds-part final-part
 .PHONY: cts-top route-top eco-top report-top gds-top final-top picture-routed-part picture-routed-top
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault
@@ -91,7 +91,12 @@ build/$(1)/3_grid.stamp: build/$(1)/2_scan.odb FORCE
 build/$(1)/3_grid.odb: build/$(1)/3_grid.stamp
 	$$(call pnr,$(1),grid_$(2),$(4))
 
-build/$(1)/4_1_global.stamp: build/$(1)/3_grid.odb FORCE
+build/$(1)/3_1_spares.stamp: build/$(1)/3_grid.odb FORCE
+	@$$(STAMP) $$@ $$< flow/spares.tcl flow/$(1).tcl $$(FLOW_COMMON)
+build/$(1)/3_1_spares.odb build/$(1)/spares.rpt &: build/$(1)/3_1_spares.stamp
+	$$(call pnr,$(1),spares,$(4))
+
+build/$(1)/4_1_global.stamp: build/$(1)/3_1_spares.odb FORCE
 	@$$(STAMP) $$@ $$< flow/place_global.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc
 build/$(1)/4_1_global.odb: build/$(1)/4_1_global.stamp
 	$$(call pnr,$(1),place_global,$(4))
@@ -166,6 +171,7 @@ $(eval $(call level_flow,xcorr_top,top,$(PART_LEF) $(PART_LIBS) $(PART_LATENCY),
 floorplan-part: $(PART)/1_floorplan.odb
 scan-part: $(PART)/2_scan.odb
 grid-part: $(PART)/3_grid.odb
+spares-part: $(PART)/3_1_spares.odb
 place-global-part: $(PART)/4_1_global.odb
 place-part: $(PART)/4_place.def
 picture-part: $(PART)/layout.png
@@ -173,6 +179,7 @@ picture-part: $(PART)/layout.png
 floorplan-top: $(TOP)/1_floorplan.odb
 scan-top: $(TOP)/2_scan.odb
 grid-top: $(TOP)/3_grid.odb
+spares-top: $(TOP)/3_1_spares.odb
 place-global-top: $(TOP)/4_1_global.odb
 place-top: $(TOP)/4_place.def
 picture-top: $(TOP)/layout.png

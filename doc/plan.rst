@@ -613,6 +613,59 @@ tried whose global route overflowed no more than at 540.54 um. The die is
 4,692.48 x 2,275.56 um (10,678,020 um2, against 11,604,394 um2 in release
 1.1).
 
+Spare cells
+-----------
+
+Release 1.3 gives each level islands of spare cells, so that a fault found
+after the base layers are frozen can be mended in metal alone. The islands
+stand on a grid of 150 um over the standard-cell rows. None sits over or within
+the halo of an SRAM or a partition, in the top's channels or in the
+partition's pin row. A grid point that falls into such a keep-out, or over a
+macro, is moved to the nearest legal place, so that every band of rows between
+keep-outs holds islands near its edges. Where that place lies within 75 um of
+an island already placed, the point is merged into that island. Every register
+then lies within about 110 um of an island, and the largest distance in the
+routed layout of each level is recorded in its release record.
+
+The mix follows from the fixes that an island must serve, each within one
+island and each touching only a few existing nets.
+
+.. list-table:: Small fixes and the spare cells that each takes
+   :header-rows: 1
+
+   * - fix
+     - cells
+   * - one more counter bit, toggled by the carry in, with its carry out
+     - flip-flop, XOR2, NAND2 and inverter
+   * - one more state bit whose next state is a.b + c or (a + b).c
+     - flip-flop, AOI21 or OAI21, inverter
+   * - a changed condition of two signals (an enable, a clear), either polarity
+     - NAND2 or NOR2, and an inverter where the polarity needs it
+   * - a changed choice between two values (a default, a select)
+     - MUX2
+   * - an inverted signal
+     - inverter
+
+A counter bit and a state bit together take both flip-flops, the XOR2, one
+NAND2, one of AOI21 and OAI21, and both inverters, and leave one NAND2, two
+NOR2, the other complex gate and the MUX2 for a changed condition or choice
+beside them. One island therefore holds two scan flip-flops
+(``sg13g2_sdfrbpq_1``, the type of 99% of the design's registers), two each
+of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and
+``sg13g2_xor2_1``, and one ``sg13g2_tielo`` and one ``sg13g2_tiehi``, in all
+232.2 um2 and 61.4 um of row length (LEF sizes). The derivation gives no
+reason to change the mix of the architecture.
+
+The islands are placed as fixed instances after the power grid and before
+global placement, so that the placer arranges the logic around them. Every
+logic input is tied through the island's own tie cells and every output is
+left open, so that a fix rewires them in metal alone. A spare flip-flop has
+its data input tied low and its reset tied inactive, takes the ungated core
+clock, and lies on a scan chain where the stitch puts it. A fix that takes a
+flip-flop then changes neither the clock tree nor a chain. Every spare
+instance is named ``spare_iNN_ROLE``, with NN the island.
+
 Power
 =====
 

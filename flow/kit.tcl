@@ -76,3 +76,30 @@ set rc_scale {
   fast_1p32V_m40C 0.88
   typ_1p20V_25C 1.0
 }
+
+# Spare island, rows from the south, each cell as name suffix and master.
+# The kit's fanout limit of 8 allows each tie cell at most eight inputs, so
+# the island has two of each kind.
+set spare_island {
+  {dff0 sg13g2_sdfrbpq_1 inv0 sg13g2_inv_1 nand0 sg13g2_nand2_1 tielo0 sg13g2_tielo}
+  {tiehi0 sg13g2_tiehi tiehi1 sg13g2_tiehi nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
+   aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1}
+  {dff1 sg13g2_sdfrbpq_1 inv1 sg13g2_inv_1 nand1 sg13g2_nand2_1 tielo1 sg13g2_tielo}
+}
+# Every input held at its gate's non-controlling level, so that a fix
+# rewires one pin and the gate acts on it at once, and each tie net kept
+# within eight loads. A flop's reset is held inactive and its data low.
+set spare_ties {
+  dff0 {D lo0 RESET_B hi0}
+  dff1 {D lo0 RESET_B hi1}
+  nand0 {A hi0 B hi0}
+  nand1 {A hi0 B hi0}
+  nor0 {A lo0 B lo0}
+  nor1 {A lo0 B lo0}
+  inv0 {A lo1}
+  inv1 {A lo1}
+  aoi21 {A1 lo1 A2 lo1 B1 lo1}
+  oai21 {A1 lo1 A2 lo1 B1 hi0}
+  mux2 {A0 hi1 A1 hi1 S hi1}
+  xor2 {A hi1 B hi1}
+}

@@ -1,4 +1,4 @@
-set stage_in 3_grid
+set stage_in 3_1_spares
 source flow/open.tcl
 
 # a constraint that matches nothing fails the stage

@@ -59,6 +59,14 @@ set scan_keep_out {}
 set scan_partitions {}
 set held_ports {scan_en test_mode}
 
+# Spare islands on a grid over the rows. A point in a keep-out moves to the
+# nearest legal place, and is merged into an island within spare_merge of it.
+set spare_pitch 150.0
+set spare_merge 75.0
+# The port buffers sit in the lowest three rows under the pins, so the pin
+# row keeps four rows clear.
+set spare_pin_depth 15.12
+
 # placement
 set place_density 0.60
 

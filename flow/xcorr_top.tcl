@@ -87,6 +87,13 @@ set scan_keep_out {*_reset.stage1* *_reset.stage2*}
 set scan_partitions {u_part0 u_part1 u_part2 u_part3}
 set held_ports {scan_en test_mode mbist_en}
 
+# Spare islands on a grid over the rows. A point in a keep-out moves to the
+# nearest legal place, and is merged into an island within spare_merge of it.
+set spare_pitch 150.0
+set spare_merge 75.0
+# the top's port cells are not kept out
+set spare_pin_depth 0.0
+
 # placement, looser than in the partition to spread the pin fan-out of the
 # partitions along the strip
 set place_density 0.5

@@ -27,3 +27,21 @@ integration-figures-fault:
 	cat $(INTEGRATION_WORK)/fault/run.log
 	grep -q '^integration figures: no sign-off report of xcorr_top: ' $(INTEGRATION_WORK)/fault/run.log
 	test ! -e $(INTEGRATION_WORK)/fault/figures.rst
+
+# spare islands of each routed level, as tables for the integration notes
+SPARE_ISLANDS = $(PYTHON) scripts/spare_islands.py
+.PHONY: spare-islands spare-islands-fault
+
+spare-islands: build/xcorr_part/final.def build/xcorr_top/final.def
+	$(SPARE_ISLANDS) --level xcorr_part --def build/xcorr_part/final.def --rst build/xcorr_part/spare_islands.rst
+	$(SPARE_ISLANDS) --level xcorr_top --def build/xcorr_top/final.def --rst build/xcorr_top/spare_islands.rst
+
+# a DEF without one island's cells must fail the check
+spare-islands-fault: build/xcorr_part/final.def
+	mkdir -p build/xcorr_part/fault
+	awk '/^COMPONENTS/,/^END COMPONENTS/ { if ($$2 ~ /^spare_i05_/) next } { print }' $< \
+	  > build/xcorr_part/fault/spares_deleted.def
+	status=0; $(SPARE_ISLANDS) --level xcorr_part --def build/xcorr_part/fault/spares_deleted.def \
+	  > build/xcorr_part/fault/spares.log 2>&1 || status=$$?; \
+	  cat build/xcorr_part/fault/spares.log; \
+	  test $$status -eq 1 && grep -q '^MISS spare_i05 has none' build/xcorr_part/fault/spares.log
