@@ -653,9 +653,11 @@ beside them. One island therefore holds two scan flip-flops
 (``sg13g2_sdfrbpq_1``, the type of 99% of the design's registers), two each
 of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of
 ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and
-``sg13g2_xor2_1``, and one ``sg13g2_tielo`` and one ``sg13g2_tiehi``, in all
-232.2 um2 and 61.4 um of row length (LEF sizes). The derivation gives no
-reason to change the mix of the architecture.
+``sg13g2_xor2_1``. The derivation gives no reason to change that mix. Its
+25 inputs are tied, 13 low and 12 high, and the kit's fanout limit of 8 then
+takes two ``sg13g2_tielo`` and two ``sg13g2_tiehi`` an island, where the
+architecture counted one of each. An island is 246.8 um2 and 65.3 um of row
+length (LEF sizes), laid over three rows and 22.08 um wide.
 
 The islands are placed as fixed instances after the power grid and before
 global placement, so that the placer arranges the logic around them. Every
