@@ -23,7 +23,7 @@ FLOW_COMMON := flow/kit.tcl flow/open.tcl scripts/spef_corner.py $(ROUTER_OPTION
 .PHONY: floorplan-top scan-top grid-top spares-top place-global-top place-top picture-top
 .PHONY: cts-part route-part eco-part views-part report-part gds-part final-part
 .PHONY: cts-top route-top eco-top report-top gds-top final-top picture-routed-part picture-routed-top
-.PHONY: check-floorplan check-floorplan-top check-floorplan-fault
+.PHONY: check-floorplan check-floorplan-top check-floorplan-fault check-floorplan-spares-fault
 
 all: final-part final-top
 
@@ -227,3 +227,13 @@ check-floorplan-fault: $(PART)/4_place.def
 	status=0; $(call check_floorplan,xcorr_part,$(PART)/fault/turned.def) > $(PART)/fault/check.log 2>&1 || status=$$?; \
 	  cat $(PART)/fault/check.log; \
 	  test $$status -eq 1 && grep -q '^MISS orientation' $(PART)/fault/check.log
+
+# The check must catch an island missing from the middle of the lane band,
+# where its four neighbours stand a pitch away.
+SPARES_FAULT_POINT := 556.32 404.46
+check-floorplan-spares-fault: $(PART)/4_place.def
+	mkdir -p $(PART)/fault
+	$(PYTHON) scripts/drop_island.py $< $(PART)/fault/no_island.def $(SPARES_FAULT_POINT)
+	status=0; $(call check_floorplan,xcorr_part,$(PART)/fault/no_island.def) > $(PART)/fault/spares.log 2>&1 || status=$$?; \
+	  cat $(PART)/fault/spares.log; \
+	  test $$status -eq 1 && grep -q '^MISS spare reach' $(PART)/fault/spares.log

@@ -401,6 +401,39 @@ Memory test).
 The scan and memory-test pins are timed in ``func`` and ``mbist`` at half the
 period each way (Ports).
 
+Spare cells
+===========
+
+Both levels carry islands of spare cells for a fix made in metal alone, after
+the base layers are frozen. The islands stand on a grid of about 150 um over
+the standard-cell rows, clear of the SRAMs' and partitions' halos, the top's
+channels and the partition's pin row (the design plan, section Spare cells).
+Every island holds the same 16 fixed cells, named ``spare_iNN_ROLE``. Every
+logic input is tied, through the island's own tie cells, at its gate's
+non-controlling level, and every output is open. The two spare flip-flops
+have their data input tied low and their reset tied inactive, take the
+ungated core clock from the tree, and lie on the scan chains where the stitch
+put them, so that the chain lengths in the test section include them. The
+tables below are generated from the routed layouts by ``make spare-islands``.
+
+.. include:: integration_spares_xcorr_part.rst
+
+.. include:: integration_spares_xcorr_top.rst
+
+A metal-only fix takes the cells of the nearest island. It breaks the tie
+connections of the pins that it needs and routes them and the open outputs to
+the nets of the fix, on the routed database: an incremental global route, the
+new connections, the removal of the wires of every net whose pins changed,
+and a detailed route. The GDS is then streamed again. A spare flip-flop
+keeps its clock and its place on a chain, so the fix changes neither the
+clock tree nor a scan chain. Sign-off of such a fix would add a ``[frozen]``
+table to the level's configuration, whose start is the release's routed
+layout and which keeps ``base_layers`` (the same cells in the same places,
+fill too), ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, while ``netlist`` and ``logic`` change by intent. The
+procedure has not been tried on this design: no metal-only fix was made in
+any release.
+
 Limitations
 ===========
 

@@ -66,6 +66,10 @@ set spare_merge 75.0
 # The port buffers sit in the lowest three rows under the pins, so the pin
 # row keeps four rows clear.
 set spare_pin_depth 15.12
+# Straight-line reach from a register to the centre of its nearest island:
+# half the diagonal of the largest tile (112 um at either level), with the
+# island's snap to the rows and sites.
+set spare_reach 115.0
 
 # placement
 set place_density 0.60

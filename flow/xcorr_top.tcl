@@ -93,6 +93,10 @@ set spare_pitch 150.0
 set spare_merge 75.0
 # the top's port cells are not kept out
 set spare_pin_depth 0.0
+# Straight-line reach from a register to the centre of its nearest island:
+# half the diagonal of the largest tile (112 um at either level), with the
+# island's snap to the rows and sites.
+set spare_reach 115.0
 
 # placement, looser than in the partition to spread the pin fan-out of the
 # partitions along the strip

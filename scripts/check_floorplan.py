@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import re
 import subprocess
 import sys
@@ -13,17 +14,19 @@ from scan_chains import kept_off_reason  # noqa: E402
 ORIENTATIONS = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
 SETTINGS = [
     "cell_lef", "macro_lefs", "scan_twin", "macro_halo", "macro_plan", "pin_sides",
-    "signal_layers", "grid_layers", "scan_enable", "scan_chains",
+    "signal_layers", "grid_layers", "scan_enable", "scan_chains", "spare_reach", "spare_island",
 ]
 OPTIONAL = [
     "utilization", "utilization_tolerance", "aspect", "taps_per_rail", "macro_edge",
     "channel_max", "middle_pin", "scan_partitions", "part_lef", "die_margin", "fill_cells",
+    "spare_pin_depth",
 ]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 DECAP = "sg13g2_decap_*"
 BUFFERS = ("sg13g2_buf_*", "sg13g2_dlygate*", "sg13g2_dlyb*")
 INVERTERS = ("sg13g2_inv_*",)
 LOCKUPS = ("sg13g2_dll*",)
+SPARE_NAME = re.compile(r"spare_i(\d+)_(\w+)")
 
 
 class Unreadable(Exception):
@@ -33,7 +36,9 @@ class Unreadable(Exception):
 def read_settings(kit, settings):
     script = f"source {kit}\nsource {settings}\n"
     for name in SETTINGS + OPTIONAL:
-        script += f'if {{[info exists {name}]}} {{ puts "{name}\\t[join [set {name}]]" }}\n'
+        # rows of cells flattened to words, since a row may span lines
+        value = f"[join [concat {{*}}[set {name}]]]" if name == "spare_island" else f"[join [set {name}]]"
+        script += f'if {{[info exists {name}]}} {{ puts "{name}\\t{value}" }}\n'
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         raise Unreadable(f"settings: {result.stderr.strip()}")
@@ -80,12 +85,13 @@ def read_def(path):
     design["die"] = tuple(int(value) / scale for value in die.groups())
 
     design["rows"] = []
-    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        site, x, y, count_x, count_y, step_x, _ = row.groups()
-        design["rows"].append((site, int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, orientation, count_x, count_y, step_x, _ = row.groups()
+        design["rows"].append((site, int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale,
+                               orientation, int(step_x) / scale))
 
     design["components"] = []
-    placed = re.compile(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+    placed = re.compile(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
     for statement in statements(text, "COMPONENTS"):
         words = statement.split()
         where = placed.search(statement)
@@ -94,10 +100,17 @@ def read_def(path):
             "name": words[1],
             "master": words[2],
             "inserted": "+ SOURCE TIMING" in statement,
-            "location": (int(where.group(1)) / scale, int(where.group(2)) / scale) if where else None,
-            "orientation": where.group(3) if where else None,
+            "status": where.group(1) if where else None,
+            "location": (int(where.group(2)) / scale, int(where.group(3)) / scale) if where else None,
+            "orientation": where.group(4) if where else None,
             "halo": tuple(int(value) / scale for value in halo.groups()) if halo else None,
         })
+
+    design["blockages"] = []
+    for statement in statements(text, "BLOCKAGES", required=False):
+        if statement.split()[1] == "PLACEMENT":
+            for corners in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+                design["blockages"].append(tuple(int(value) / scale for value in corners))
 
     design["pins"] = []
     design["supply_pins"] = []
@@ -150,8 +163,9 @@ def read_def(path):
     return design
 
 
-def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+def overlaps(first, second, margin=0.0):
+    return (first[0] < second[2] - margin and second[0] < first[2] - margin
+            and first[1] < second[3] - margin and second[1] < first[3] - margin)
 
 
 def component_box(component, sizes):
@@ -286,7 +300,7 @@ def main():
     logic = [cell for cell in cells if not matches(cell["master"], fill)]
 
     # core from the rows and macros
-    boxes = [(x, y, x + width, y + 3.78) for _, x, y, width in design["rows"]]
+    boxes = [(x, y, x + width, y + 3.78) for _, x, y, width, *_ in design["rows"]]
     boxes += [component_box(macro, sizes) for macro in macros]
     core = (min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes))
@@ -505,6 +519,115 @@ def main():
     judge("chained flops", not unchained and not twice and not chained,
           f"{len(set(seen))} on the chains, {len(kept)} kept off by name, {len(unchained)} left off without a reason "
           f"{unchained[:5]}, {twice} on two chains, {len(chained)} of the named ones on a chain")
+
+    # spare islands, each complete, fixed and legal, clear of the keep-outs
+    # and of each other, and within reach of every register
+    words = settings["spare_island"].split()
+    roles = dict(zip(words[0::2], words[1::2]))
+    islands = {}
+    strays = []
+    for component in design["components"]:
+        if not component["name"].startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(component["name"])
+        if match and match.group(2) in roles:
+            islands.setdefault(match.group(1), {})[match.group(2)] = component
+        else:
+            strays.append(component["name"])
+    spares = [cell for island in islands.values() for cell in island.values()]
+    incomplete = []
+    for number, island in sorted(islands.items()):
+        absent = sorted(set(roles) - set(island))
+        wrong = sorted(role for role, cell in island.items() if cell["master"] != roles[role])
+        if absent or wrong:
+            incomplete.append(f"i{number} lacks {' '.join(absent) or 'none'}, wrong master {' '.join(wrong) or 'none'}")
+    print(f"spare_islands {len(islands)}")
+    judge("spare islands", bool(islands) and not incomplete and not strays,
+          f"{len(islands) - len(incomplete)} of {len(islands)} islands hold their {len(roles)} cells "
+          f"{incomplete[:3]}, {len(strays)} spare cells in no island {strays[:3]}")
+
+    loose = [cell["name"] for cell in spares if cell["status"] != "FIXED"]
+    judge("spare fixed", not loose, f"{len(spares) - len(loose)} of {len(spares)} spare cells FIXED {loose[:3]}")
+
+    # A cell flipped about its vertical axis keeps its rails, so FN stands
+    # in an N row and S in an FS row.
+    mirrors = {"N": {"N", "FN"}, "FS": {"FS", "S"}}
+    rows_at = {}
+    for row in design["rows"]:
+        rows_at.setdefault(round(row[2], 3), []).append(row)
+    illegal = []
+    for cell in spares:
+        if cell["location"] is None:
+            illegal.append(f"{cell['name']} unplaced")
+            continue
+        x, y = cell["location"]
+        width = sizes[cell["master"]][0]
+        fits = False
+        for _, row_x, _, row_width, orientation, step in rows_at.get(round(y, 3), []):
+            sites = (x - row_x) / step
+            if (row_x - 1e-6 <= x and x + width <= row_x + row_width + 1e-6 and abs(sites - round(sites)) < 1e-6
+                    and cell["orientation"] in mirrors.get(orientation, {orientation})):
+                fits = True
+        if not fits:
+            illegal.append(f"{cell['name']} at {x:.2f} {y:.2f} {cell['orientation']}")
+    judge("spare legality", not illegal,
+          f"{len(spares) - len(illegal)} of {len(spares)} spare cells on a row, its site grid and its orientation {illegal[:3]}")
+
+    placed_islands = {}
+    for number, island in islands.items():
+        boxes = [component_box(cell, sizes) for cell in island.values() if cell["location"]]
+        if boxes:
+            placed_islands[number] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                                      max(box[2] for box in boxes), max(box[3] for box in boxes))
+    banned = keepouts + design["blockages"]
+    pin_depth = float(settings.get("spare_pin_depth", 0.0))
+    if pin_depth > 0:
+        banned.append((core[0], core[1], core[2], core[1] + pin_depth))
+    blocked = [f"i{number}" for number, box in sorted(placed_islands.items()) if any(overlaps(box, keepout, 1e-6) for keepout in banned)]
+    judge("spare keep-outs", not blocked,
+          f"{len(placed_islands) - len(blocked)} of {len(placed_islands)} islands clear of {len(keepouts)} halos, "
+          f"{len(design['blockages'])} placement blockages and a pin row of {pin_depth} um {blocked[:3]}")
+
+    ordered_islands = sorted(placed_islands.items())
+    crossed = [f"i{first} i{second}" for index, (first, first_box) in enumerate(ordered_islands)
+               for second, second_box in ordered_islands[index + 1:] if overlaps(first_box, second_box, 1e-6)]
+    by_row = {}
+    for cell in spares:
+        if cell["location"]:
+            by_row.setdefault(round(cell["location"][1], 3), []).append((component_box(cell, sizes), cell["name"]))
+    stacked = []
+    for row in by_row.values():
+        row.sort()
+        stacked += [f"{first} {second}" for (first_box, first), (second_box, second) in zip(row, row[1:])
+                    if overlaps(first_box, second_box, 1e-6)]
+    judge("spare overlap", not crossed and not stacked,
+          f"{len(crossed)} pairs of islands overlap {crossed[:3]}, {len(stacked)} pairs of spare cells {stacked[:3]}")
+
+    # Reach is the straight line from each register's centre to the centre
+    # of the nearest island. On a square grid the Manhattan distance to the
+    # farthest point stays at one pitch when an inner island is missing, so
+    # it is printed but not judged.
+    reach = float(settings["spare_reach"])
+    centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in placed_islands.values()]
+    registers = [cell for cell in cells if cell["master"] in scan_flops and not cell["name"].startswith("spare_")]
+    farthest, distance = None, 0.0
+    farthest_manhattan, manhattan = None, 0.0
+    for cell in registers if centres else []:
+        box = component_box(cell, sizes)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min(math.hypot(x - centre_x, y - centre_y) for centre_x, centre_y in centres)
+        if farthest is None or nearest > distance:
+            farthest, distance = unescaped(cell["name"]), nearest
+        nearest = min(abs(x - centre_x) + abs(y - centre_y) for centre_x, centre_y in centres)
+        if farthest_manhattan is None or nearest > manhattan:
+            farthest_manhattan, manhattan = unescaped(cell["name"]), nearest
+    if farthest:
+        print(f"spare_reach_um {distance:.2f} {farthest}")
+        print(f"spare_reach_manhattan_um {manhattan:.2f} {farthest_manhattan}")
+        judge("spare reach", distance <= reach,
+              f"{distance:.2f} um from {farthest} to the nearest island's centre, at most {reach}, over {len(registers)} registers")
+    else:
+        judge("spare reach", False, f"{len(centres)} islands and {len(registers)} registers to measure")
 
     print(f"{len(misses)} misses")
     return 1 if misses else 0

@@ -43,6 +43,7 @@ step top_function signoff_verdict signoff/xcorr_top.toml --only lock,design,benc
 step part_place make place-part
 step part_floorplan_check make check-floorplan
 step part_floorplan_check_fault make check-floorplan-fault
+step part_floorplan_check_spares_fault make check-floorplan-spares-fault
 step part_equivalence make equivalence-part
 step part_early signoff_verdict signoff/xcorr_part.toml --early build/xcorr_part/4_place.def --out build/signoff/xcorr_part.early
 step top_synth make synth-top

@@ -32,9 +32,9 @@ integration-figures-fault:
 SPARE_ISLANDS = $(PYTHON) scripts/spare_islands.py
 .PHONY: spare-islands spare-islands-fault
 
-spare-islands: build/xcorr_part/final.def build/xcorr_top/final.def
-	$(SPARE_ISLANDS) --level xcorr_part --def build/xcorr_part/final.def --rst build/xcorr_part/spare_islands.rst
-	$(SPARE_ISLANDS) --level xcorr_top --def build/xcorr_top/final.def --rst build/xcorr_top/spare_islands.rst
+spare-islands: $(INTEGRATION_BUILD)/xcorr_part/final.def $(INTEGRATION_BUILD)/xcorr_top/final.def
+	$(foreach level,xcorr_part xcorr_top,$(SPARE_ISLANDS) --level $(level) \
+	  --def $(INTEGRATION_BUILD)/$(level)/final.def --rst doc/integration_spares_$(level).rst &&) true
 
 # a DEF without one island's cells must fail the check
 spare-islands-fault: build/xcorr_part/final.def
