@@ -18,11 +18,11 @@ FLOW_COMMON := flow/kit.tcl flow/open.tcl scripts/spef_corner.py $(ROUTER_OPTION
 
 .DELETE_ON_ERROR:
 .PHONY: all test FORCE
-.PHONY: synth-part synth-top equivalence-part
+.PHONY: synth-part synth-top activity equivalence-part
 .PHONY: floorplan-part scan-part grid-part spares-part place-global-part place-part picture-part
 .PHONY: floorplan-top scan-top grid-top spares-top place-global-top place-top picture-top
-.PHONY: cts-part route-part eco-part views-part report-part gds-part final-part
-.PHONY: cts-top route-top eco-top report-top gds-top final-top picture-routed-part picture-routed-top
+.PHONY: cts-part decap-part route-part eco-part views-part report-part gds-part final-part
+.PHONY: cts-top decap-top route-top eco-top report-top gds-top final-top picture-routed-part picture-routed-top
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fault check-floorplan-spares-fault
 
 all: final-part final-top
@@ -50,6 +50,25 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 synth-part: $(PART)/synth.v
 synth-top: $(TOP)/synth.v
+
+# Workload activity of the synthesized netlists, which the decoupling stage
+# weighs the cells by. It dumps the top and u_part0 over the streaming window
+# of an RTL run, and the netlist run must count the same ingress samples at
+# the window's ends.
+ACTIVITY := build/activity
+$(ACTIVITY).stamp: $(PART)/synth.v $(TOP)/synth.v FORCE
+	@$(STAMP) $@ $(PART)/synth.v $(TOP)/synth.v $(RTL) tb/xcorr_tb.sv $(wildcard tb/*.svh) $(wildcard tests/cases/workload.*) \
+	  $(EXTRA)/activity_window.sv $(EXTRA)/em.py $(EXTRA)/netlists.py $(GATESIM_CELLS)
+
+$(ACTIVITY)/done: $(ACTIVITY).stamp
+	$(call workload_window,$(@D),--inputs synthesized,+activity_first_part)
+	grep -h '^FIGURE activity_samples' $(@D)/count.log > $(@D)/samples_rtl.txt
+	grep -h '^FIGURE activity_samples' $(@D)/workload.log > $(@D)/samples_netlist.txt
+	cmp $(@D)/samples_rtl.txt $(@D)/samples_netlist.txt
+	grep -h '^FIGURE activity' $(@D)/workload.log
+	touch $@
+
+activity: $(ACTIVITY)/done
 
 # steps of the router's own, which the stages skip where the hooks are unset
 PNR_HOOKS = EXTRACTION_HOOK=$(EXTRACTION_HOOK) ROUTE_REPAIR_HOOK=$(ROUTE_REPAIR_HOOK) \
@@ -116,7 +135,13 @@ build/$(1)/5_cts.stamp: build/$(1)/4_3_place.odb FORCE
 build/$(1)/5_cts.odb: build/$(1)/5_cts.stamp
 	$$(call pnr,$(1),cts,$(4))
 
-build/$(1)/6_1_groute.stamp: build/$(1)/5_cts.odb FORCE
+build/$(1)/5_1_decap.stamp: build/$(1)/5_cts.odb $(ACTIVITY)/done FORCE
+	@$$(STAMP) $$@ $$< $(ACTIVITY).stamp flow/decap.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3) \
+	  $$(EXTRACTION_HOOK) $$(ACTIVITY_HOOK)
+build/$(1)/5_1_decap.odb: build/$(1)/5_1_decap.stamp
+	$$(call pnr,$(1),decap,ACTIVITY_HOOK=$$(ACTIVITY_HOOK) ACTIVITY_VCD=$(ACTIVITY)/workload.vcd $(4))
+
+build/$(1)/6_1_groute.stamp: build/$(1)/5_1_decap.odb FORCE
 	@$$(STAMP) $$@ $$< flow/groute.tcl flow/timing.tcl flow/$(1).tcl $$(FLOW_COMMON) constraints/$(1).sdc $(3) \
 	  $$(EXTRACTION_HOOK)
 build/$(1)/6_1_groute.odb: build/$(1)/6_1_groute.stamp
@@ -185,6 +210,7 @@ place-top: $(TOP)/4_place.def
 picture-top: $(TOP)/layout.png
 
 cts-part: $(PART)/5_cts.odb
+decap-part: $(PART)/5_1_decap.odb
 route-part: $(PART)/6_2_route.odb
 eco-part: $(PART)/final.def
 views-part: $(PART_LEF) $(PART_LIBS) $(PART_LATENCY)
@@ -194,6 +220,7 @@ picture-routed-part: $(PART)/routed.png
 final-part: eco-part report-part views-part gds-part
 
 cts-top: $(TOP)/5_cts.odb
+decap-top: $(TOP)/5_1_decap.odb
 route-top: $(TOP)/6_2_route.odb
 eco-top: $(TOP)/final.def
 report-top: $(TOP)/report.done

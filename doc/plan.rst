@@ -802,6 +802,22 @@ of 42%, and 40% of the top's open rows instead of 34%. The cells' gate leakage
 at the slow corner and 1.08 V is 0.19 nA a cell, about 4 uW in a partition
 and 2 uW at the top.
 
+The cells are placed after the clock tree's repair and before global
+routing, as fixed instances in the free sites of the rows, so that no placed
+cell moves. The rows are cut into bins of 50 um, and each bin takes a share of
+the cells in proportion to the workload power of the cells whose centres lie
+in it, at the slow corner. An SRAM's power is shared among the bins within one
+bin of its halo, by their open row area, because it draws its current through
+the grid around it. A bin takes decoupling up to 80% of its open rows, so
+that a fifth of every bin stays free for the buffers, hold cells and antenna
+diodes that global routing, routing and the ECO stage place beside the cells
+they serve. What a bin at that cap cannot take goes to the other bins in
+proportion to their power. The activity is that of the workload's streaming
+window on the synthesized netlists of both levels (``make activity``), which
+exist before either layout, so the partition's stage does not wait for the
+top's. Fill after routing holds no decoupling cells, because the kit's
+decoupling cells placed after routing break its Metal1 spacing rule (M1.b).
+
 No dynamic drop analysis runs on the machines that build this design.
 Sign-off's drop check and the flat supply run are both static, so the
 decoupling rests on this estimate alone.

@@ -111,11 +111,22 @@ proc reroute {} {
   error "eco: detailed routing still stops on pins without access"
 }
 
+# The kit's LEF classes its decoupling cells as spacers, so remove_fillers
+# would take them too. Only the fill cells go.
+proc remove_fill {} {
+  global fill_cells
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 set before [measure]
 set after $before
 set rounds 0
 if {[shortfall $before] ne $met} {
-  remove_fillers
+  remove_fill
   set original [cells]
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -165,7 +176,8 @@ if {[shortfall $before] ne $met} {
       reroute
     }
 
-    # fill without decaps, which break the kit's Metal1 spacing
+    # Fill cells only. Decoupling cells placed after routing break the kit's
+    # Metal1 spacing (M1.b), so the decoupling stage places them before it.
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
@@ -179,7 +191,7 @@ if {[shortfall $before] ne $met} {
     set previous $after
     set after [measure]
     if {[shortfall $after] in [list $met [shortfall $previous]]} { break }
-    remove_fillers
+    remove_fill
   }
 }
 

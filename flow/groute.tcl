@@ -1,4 +1,4 @@
-set stage_in 5_cts
+set stage_in 5_1_decap
 set timing_corners {slow_1p08V_125C fast_1p32V_m40C}
 source flow/open.tcl
 source flow/timing.tcl
@@ -35,6 +35,8 @@ foreach name $antenna_blocks {
     }
   }
 }
+# The legalizer takes the fixed decoupling cells for fill and warns of them
+# (DPL-0037), but leaves them in place.
 if {$diodes > 0} {
   puts "block pin diodes: $diodes"
   detailed_placement

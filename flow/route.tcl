@@ -12,7 +12,8 @@ if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
   source $::env(ROUTE_REPAIR_HOOK)
 }
 
-# fill without decaps, which break the kit's Metal1 spacing
+# Fill cells only. Decoupling cells placed after routing break the kit's
+# Metal1 spacing (M1.b), so the decoupling stage places them before it.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

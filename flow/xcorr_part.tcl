@@ -102,6 +102,20 @@ set hold_margin 0.1
 set port_hold_cell sg13g2_dlygate4sd1_1
 set port_hold_outputs {}
 
+# decoupling of five times the capacitance that the partition switches
+# in a cycle at the workload, spread by bin in proportion to the cells' power
+set decap_target_pf 689.0
+set decap_cell sg13g2_decap_8
+# one cell at the slow corner and 1.08 V, the smallest of the corners
+set decap_cell_ff 33.77
+set decap_bin 50.0
+# A bin takes decoupling up to 80% of its open rows, so that a fifth of every
+# bin stays free for the buffers, hold cells and antenna diodes that global
+# routing, routing and the ECO place beside the cells they serve.
+set decap_density_cap 0.80
+set decap_shortfall_allowed 0
+set activity_scope xcorr_tb/dut/u_part0
+
 # routing, with no margin on slew and load at global route, since the
 # partition met sign-off's limits without one
 set limit_margin 0

@@ -137,6 +137,20 @@ set port_hold_cell sg13g2_dlygate4sd1_1
 set port_hold_outputs {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid
   s_axi_rdata* s_axi_rresp* rpt_valid rpt_data*}
 
+# decoupling of five times the capacitance that the top's own logic switches
+# in a cycle at the workload, spread by bin in proportion to the cells' power
+set decap_target_pf 335.0
+set decap_cell sg13g2_decap_8
+# one cell at the slow corner and 1.08 V, the smallest of the corners
+set decap_cell_ff 33.77
+set decap_bin 50.0
+# A bin takes decoupling up to 80% of its open rows, so that a fifth of every
+# bin stays free for the buffers, hold cells and antenna diodes that global
+# routing, routing and the ECO place beside the cells they serve.
+set decap_density_cap 0.80
+set decap_shortfall_allowed 0
+set activity_scope xcorr_tb/dut
+
 # routing, with slew and load kept 15% under their limits at global route,
 # because sign-off extracts the slow corner at maximum RC, about 11% above
 # the flow's nominal rules

@@ -28,6 +28,10 @@ name = "capture"
 sdc = ["constraints/xcorr_part.sdc"]
 vars = { MODE = "capture" }
 
+# The spare islands (spare_*) take no entry here. Their outputs are open and
+# their inputs tied at non-controlling levels, which the structure check does
+# not count, and the spare flops, which shift only, are left out of the
+# functional comparison with scan_en held at 0.
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

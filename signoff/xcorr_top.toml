@@ -65,6 +65,10 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers so that the tester controls the reset directly"
 
+# The spare islands (spare_*) take no entry here. Their outputs are open and
+# their inputs tied at non-controlling levels, which the structure check does
+# not count, and the spare flops, which shift only, are left out of the
+# functional comparison with scan_en held at 0.
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

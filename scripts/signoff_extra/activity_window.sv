@@ -30,9 +30,11 @@ module xcorr_activity_window;
       $dumpfile(file);
       $dumpvars(1, `ACTIVITY_BENCH.dut);
       $dumpvars(1, `ACTIVITY_BENCH.dut.u_part0);
-      $dumpvars(1, `ACTIVITY_BENCH.dut.u_part1);
-      $dumpvars(1, `ACTIVITY_BENCH.dut.u_part2);
-      $dumpvars(1, `ACTIVITY_BENCH.dut.u_part3);
+      if (!$test$plusargs("activity_first_part")) begin
+        $dumpvars(1, `ACTIVITY_BENCH.dut.u_part1);
+        $dumpvars(1, `ACTIVITY_BENCH.dut.u_part2);
+        $dumpvars(1, `ACTIVITY_BENCH.dut.u_part3);
+      end
     end
 
     // a fixed end, or the end of the memory test

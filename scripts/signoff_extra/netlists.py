@@ -9,7 +9,7 @@ LEVELS = ("xcorr_top", "xcorr_part")
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
 MACROS_EXPECTED = 18
 
-# newest first; "final" takes only the first
+# newest first; "final" and "synthesized" take only their own stage
 STAGES = (
     ("final", "final.v"),
     ("placed", "4_place.v"),
@@ -24,7 +24,7 @@ class Missing(Exception):
 
 
 def pick(level, inputs, build="build"):
-    stages = STAGES[:1] if inputs == "final" else STAGES
+    stages = STAGES if inputs == "latest" else [entry for entry in STAGES if entry[0] == inputs]
     for stage, name in stages:
         path = Path(build) / level / name
         if path.is_file():
@@ -109,7 +109,7 @@ def write_monitors(found, path, stuck):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--inputs", choices=("final", "latest"), default="final")
+    parser.add_argument("--inputs", choices=("final", "latest", "synthesized"), default="final")
     parser.add_argument("--build", default="build")
     parser.add_argument("--list", help="write the netlists' file list here")
     parser.add_argument("--monitors", help="write the BIST monitors' include here")
@@ -122,7 +122,7 @@ def main():
     for level in LEVELS:
         stage, path = pick(level, args.inputs, args.build)
         chosen[level] = {"stage": stage, "path": str(path)}
-        note = "" if stage == "final" else f" (final.v not built, so this is no sign-off result)"
+        note = " (final.v not built, so this is no sign-off result)" if args.inputs == "latest" and stage != "final" else ""
         print(f"netlist {level}: {path}, {stage}{note}")
 
     top_text = Path(chosen["xcorr_top"]["path"]).read_text()

@@ -27,18 +27,26 @@ $(SUPPLY)/activity.stamp: FORCE
 	@$(STAMP) $@ $(SUPPLY_NETLISTS) $(wildcard rtl/*.sv) tb/xcorr_tb.sv $(wildcard tb/*.svh) $(wildcard tests/cases/workload.*) \
 	  tests/gatesim/xcorr_mbist_tb.sv tests/gatesim/xcorr_bist_monitor.sv $(EXTRA)/activity_window.sv $(EXTRA)/em.py
 
+# The workload's streaming window in folder $(1) on the netlists that
+# netlists.py picks with $(2): an RTL run gives the window, a second one
+# counts the ingress samples at its ends, and the netlist run dumps the
+# window's nets into workload.vcd, with $(3) passed to the simulator.
+define workload_window
+rm -rf $(1) && mkdir -p $(1)
+ls rtl/*.sv > $(1)/rtl.f
+$(GATESIM) $(1)/rtl.log xcorr_tb $(GATESIM_CELLS) -f $(1)/rtl.f tb/xcorr_tb.sv +incdir+tb +test=workload
+grep -qx 'BENCH PASS' $(1)/rtl.log
+$(PYTHON) $(EXTRA)/em.py window $(1)/rtl.log --period-ns $(BENCH_PERIOD_NS) > $(1)/window.args
+$(GATESIM) $(1)/count.log xcorr_tb $(GATESIM_CELLS) -f $(1)/rtl.f tb/xcorr_tb.sv +incdir+tb +test=workload \
+  $(EXTRA)/activity_window.sv --top xcorr_activity_window +define+ACTIVITY_BENCH=xcorr_tb -f $(1)/window.args +activity_finish
+$(PYTHON) $(EXTRA)/netlists.py $(2) --list $(1)/netlists.f
+$(GATESIM) $(1)/workload.log xcorr_tb $(GATESIM_CELLS) -f $(1)/netlists.f tb/xcorr_tb.sv +incdir+tb +test=workload \
+  $(EXTRA)/activity_window.sv --top xcorr_activity_window +define+ACTIVITY_BENCH=xcorr_tb -f $(1)/window.args \
+  +activity_vcd=$(1)/workload.vcd $(3) +activity_finish
+endef
+
 $(SUPPLY)/activity/done: $(SUPPLY)/activity.stamp
-	rm -rf $(@D) && mkdir -p $(@D)
-	ls rtl/*.sv > $(@D)/rtl.f
-	$(GATESIM) $(@D)/rtl.log xcorr_tb $(GATESIM_CELLS) -f $(@D)/rtl.f tb/xcorr_tb.sv +incdir+tb +test=workload
-	grep -qx 'BENCH PASS' $(@D)/rtl.log
-	$(PYTHON) $(EXTRA)/em.py window $(@D)/rtl.log --period-ns $(BENCH_PERIOD_NS) > $(@D)/window.args
-	$(GATESIM) $(@D)/count.log xcorr_tb $(GATESIM_CELLS) -f $(@D)/rtl.f tb/xcorr_tb.sv +incdir+tb +test=workload \
-	  $(EXTRA)/activity_window.sv --top xcorr_activity_window +define+ACTIVITY_BENCH=xcorr_tb -f $(@D)/window.args +activity_finish
-	$(PYTHON) $(EXTRA)/netlists.py --build $(SUPPLY_BUILD) --inputs final --list $(@D)/netlists.f --monitors $(@D)/monitors.svh
-	$(GATESIM) $(@D)/workload.log xcorr_tb $(GATESIM_CELLS) -f $(@D)/netlists.f tb/xcorr_tb.sv +incdir+tb +test=workload \
-	  $(EXTRA)/activity_window.sv --top xcorr_activity_window +define+ACTIVITY_BENCH=xcorr_tb -f $(@D)/window.args \
-	  +activity_vcd=$(@D)/workload.vcd +activity_finish
+	$(call workload_window,$(@D),--build $(SUPPLY_BUILD) --inputs final --monitors $(@D)/monitors.svh)
 	$(GATESIM) $(@D)/mbist.log xcorr_mbist_tb $(GATESIM_CELLS) -f $(@D)/netlists.f tests/gatesim/xcorr_bist_monitor.sv \
 	  tests/gatesim/xcorr_mbist_tb.sv +incdir+$(@D) $(EXTRA)/activity_window.sv --top xcorr_activity_window \
 	  +define+ACTIVITY_BENCH=xcorr_mbist_tb +activity_from_edge=16 +activity_vcd=$(@D)/mbist.vcd
