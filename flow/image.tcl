@@ -23,4 +23,20 @@ save_image -width $image_width \
   -display_option {Layers/* false} \
   -display_option {Heat\ Maps/Estimated\ Congestion\ (RUDY) true} \
   $out/congestion.png
+
+# the spare islands alone among the macros
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+save_image -width $image_width \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Layers/TopMetal1 false} \
+  -display_option {Heat\ Maps/Placement\ Density false} \
+  -display_option {Heat\ Maps/Estimated\ Congestion\ (RUDY) false} \
+  $out/islands.png
 exit
