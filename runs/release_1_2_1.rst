@@ -294,13 +294,40 @@ partition, passed in the same build, as a signed-off black box; each partition
 had the kit's extra rules in its own whole run. The main rules with the
 partitions merged in are in the section above.
 
+Whole run with the configuration fix
+====================================
+
+The configuration of ``11271e6`` was run whole from a clean checkout of
+``310a9b8``, whose RTL and layout scripts are those of ``72ff718``
+(``make signoff RECORD=1 THREADS=8 SIGNOFF_CORES=4``, 109 minutes beside
+other work on the machine). Both levels' final DEFs came out byte for byte
+those of the release run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - ``rtl``
+   * - ``xcorr_part``
+     - SIGNOFF PASS, 29 checks
+     - 7 of 7 items
+   * - ``xcorr_top``
+     - SIGNOFF OPEN, mutants alone
+     - 6 of 6 items, 2,472 s, with ``xcorr_part/scan_in`` held at 0
+
+Every own check passed. The ``signoff run --release`` runs of this checkout
+were started and then stopped by hand to leave the machine to the release
+1.3 run, so the top's release bars were not run again; they would still fail
+on the listed mutant bar.
+
 Not run or not met
 ==================
 
 * ``signoff run --release`` fails at the top on the mutant bar over all
   modules (25 of 30 by the own bench, bar 26) and on ``rtl``; the top's whole
-  run is FAIL on ``rtl`` and OPEN on its mutants. ``11271e6`` answers ``rtl``,
-  shown by an ``rtl`` and ``equiv`` run on this build, not by a whole run.
+  run is FAIL on ``rtl`` and OPEN on its mutants. ``11271e6`` answers ``rtl``:
+  the whole run of ``310a9b8`` above ended OPEN on the mutants alone.
 * 523 hold cells at the top's tree stage against at most 450, and the skew of
   all registers 0.312 ns against 0.25 ns (``signoff/pending``).
 * The merged DRC's markers lie in the kit's SRAMs (a ``tool:`` row).
