@@ -67,9 +67,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# hold cells on the shift paths into and out of the spare flops
+set spare_flops 0
+set into_spares 0
+set from_spares 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] && [$inst findITerm SCD] ne "NULL"} { incr spare_flops }
+  if {![is_hold $inst]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    foreach other [$net getITerms] {
+      if {![string match spare_* [[$other getInst] getName]]} { continue }
+      if {[$iterm isOutputSignal] && [$other isInputSignal]} { incr into_spares }
+      if {[$iterm isInputSignal] && [$other isOutputSignal]} { incr from_spares }
+    }
+  }
+}
+
 set channel [open $::env(REPORT) w]
 puts $channel "hold cells $total; endpoints padded, by unit and pin kind:"
 foreach key [lsort [dict keys $counts]] {
   puts $channel [format "%-32s %-22s %5d" {*}$key [dict get $counts $key]]
 }
+puts $channel "spare flops $spare_flops; hold cells next to them, on their scan input $into_spares, on their output $from_spares"
 close $channel
