@@ -25,6 +25,7 @@ foreach mode $eco_modes {
   }
   set ::MODE $mode
   read_sdc $::env(SDC)
+  lower_port_minimum
   set_propagated_clock [all_clocks]
 }
 

@@ -81,3 +81,21 @@ proc extract_corners {prefix corners {scenes {}}} {
     read_spef -corner $scene ${prefix}_$corner.spef
   }
 }
+
+# Flat timing counts the port budgets from the mean clock arrival of all
+# registers, the partitions' included, which at the fast corner lies before
+# the mean of the top's own registers that the top's constraints see. The
+# listed inputs get a minimum delay that much lower, so that their hold is
+# repaired against the earlier mean. Call after each reading of the SDC.
+proc lower_port_minimum {} {
+  global port_flat_hold port_flat_inputs port_flat_test_inputs port_flat_capture_inputs
+  if {![info exists port_flat_hold] || $port_flat_hold == 0} { return }
+  set patterns $port_flat_inputs
+  if {$::test} { lappend patterns {*}$port_flat_test_inputs }
+  if {$::mode eq "capture"} { lappend patterns {*}$port_flat_capture_inputs }
+  set ports [get_ports -quiet $patterns]
+  if {[llength $ports]} {
+    set_input_delay {*}$::core -min [expr {-$port_flat_hold}] $ports
+  }
+}
+

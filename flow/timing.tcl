@@ -1,6 +1,7 @@
 # port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+lower_port_minimum
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {

@@ -136,6 +136,15 @@ set hold_margin 0.1
 set port_hold_cell sg13g2_dlygate4sd1_1
 set port_hold_outputs {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid
   s_axi_rdata* s_axi_rresp* rpt_valid rpt_data*}
+# Inputs timed against the mean of all registers, whose hold the flow repairs
+# against a mean 0.15 ns earlier, as flat timing sees it at the fast corner
+# (0.125 ns earlier in release 1.3). The AXI inputs count from it in the test
+# modes alone, and rst_n in capture alone.
+set port_flat_hold 0.15
+set port_flat_inputs {in_* time_mark rpt_ready}
+set port_flat_test_inputs {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready
+  s_axi_arvalid s_axi_araddr* s_axi_rready}
+set port_flat_capture_inputs {rst_n}
 
 # decoupling of five times the capacitance that the top's own logic switches
 # in a cycle at the workload, spread by bin in proportion to the cells' power
