@@ -7,7 +7,8 @@ by reviewers who had no part in it. Each finding gives a concrete failing case.
 A second review of the plan added the cases S1 to S6, and the review of
 release 1.2's area and power recovery, before its design work, the cases R11
 to R15. R16 was found in release 1.2's mutant analysis, and the review of
-release 1.2.1's plan added R17 and R18. The table keeps each
+release 1.2.1's plan added R17 and R18, and that of release 1.3's plan R19 to
+R21. The table keeps each
 finding that held, the change that answers it, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``) or project
 scripts; a row whose covering check is incomplete says so and stands in the
@@ -262,3 +263,45 @@ pending list.
      - ``template_len`` and the assertion in every bench run of the release
        run (``runs/release_1_2_1.rst``); the assertion was seen to fail on a
        table read from the wrong phase (``tb/README.rst``)
+   * - R19
+     - The island reach failed beside every keep-out: on a 150 um grid with a
+       row of points dropped at an SRAM halo or the pin row, a register at
+       the keep-out's edge lies about 168 um from an island, and the
+       rotate-and-accumulate band can fall between two rows of points.
+     - medium
+     - A point in a keep-out or over a macro moves to the nearest legal place,
+       and is merged into an island within 75 um of that place. Each island
+       stands in the middle of a tile of about 150 um, so that no register
+       lies further than half a tile's diagonal from a point. The floorplan
+       check fails where any register lies more than 115 um from an island's
+       centre.
+     - ``make check-floorplan`` and ``make check-floorplan-top`` in the
+       release run of release 1.3: 112.07 um and 112.39 um at most, islands
+       beside the ring's and template's pin edge and in the
+       rotate-and-accumulate band (``runs/release_1_3.rst``);
+       ``check-floorplan-spares-fault`` fails on a layout with an island
+       removed (140.67 um)
+   * - R20
+     - The hold-cell limits contradicted each other: the top's allowed about
+       one hold cell a spare flip-flop and the partition's one in seven to
+       ten.
+     - low
+     - Both limits are release 1.2.1's counts plus the rate a spare flip-flop
+       that a trial with the islands shows, the same at both levels, within
+       the caps of release 1.2.
+     - the trial gave 0.048 and 0.056 hold cells a spare flop on their own
+       shift paths, and the release build 0.040 (5 of 126) and 0.033 (6 of
+       180), so 0.04 at both levels (``make hold-cells``); the top's tree
+       stage has 398 against 450, the partition 563 against 540, over for
+       another cause and open in ``signoff/pending``
+   * - R21
+     - The skew target was reset to its missed figure, so the miss against
+       0.25 ns would drop out of the record.
+     - low
+     - The target stays 0.25 ns with its miss listed, and release 1.3 may be
+       no worse than release 1.2.1.
+     - the skew row of ``signoff/pending`` and the README's targets
+       (``doc/integration_figures.rst`` of the release run): release 1.3
+       gives 0.447 ns, worse than release 1.2.1's 0.312 ns, so the row is
+       open
+

@@ -15,8 +15,8 @@ The tables of figures in this document are generated from the final build by
 parasitics of both levels, the sign-off reports and the results of the
 project's own checks. The first line of ``doc/integration_figures.rst`` names
 the build. The generator stops without writing where an input is missing or
-belongs to another layout. The figures here are those of release 1.2.1, commit
-``72ff718``, made with ``make integration-figures RELEASE=1`` in the checkout
+belongs to another layout. The figures here are those of release 1.3, commit
+``12608e2``, made with ``make integration-figures RELEASE=1`` in the checkout
 of the release run.
 
 Status
@@ -33,7 +33,9 @@ the top's whole run leaves out at this size, ran on the top's GDS through
 sign-off's ``drc`` check, which takes the signed-off partitions as black boxes
 (``make drc-extra-rules``), and found no marker; each partition had them in its
 own whole run. They were not run with the partitions merged in, for the
-memory and time that takes (``runs/release_1_2.rst``). The
+memory and time that takes (``runs/release_1_2.rst``). Sign-off's DRC of the top's GDS with the partitions merged
+in (``make drc-merged``) found only the kit's SRAM pins off the 5 nm grid
+inside the partitions, as in release 1.2.1, and passed every other rule. The
 project's own checks cover what the sign-off command does not measure. Their
 results on the same layouts are:
 
@@ -263,6 +265,19 @@ margin in the last column.
    :start-after: .. begin drop
    :end-before: .. end drop
 
+Decoupling
+----------
+
+Both levels hold explicit decoupling cells (``sg13g2_decap_8``, named
+``decap_N``) of at least five times the capacitance that each switches in a
+cycle at the workload: 20,403 cells and 689.0 pF in each partition, and 9,921
+cells and 335.0 pF in the top's strip, 2,091 pF in the block with four
+partitions. They are spread over the rows in proportion to the workload power
+of the cells around them (the design plan, section Decoupling). The
+capacitance is that of the slow corner at 1.08 V, the smallest of the corners.
+The sizing is an estimate: no dynamic drop analysis was run, and the chip's
+own decoupling is not counted on.
+
 Routing over the block
 ======================
 
@@ -459,6 +474,11 @@ Limitations
        cells; its main decks held 35 GB after four minutes, and had not
        ended after an hour in an earlier trial. It was started and stopped
        (Status).
+   * - A metal-only fix with the spare islands has not been tried.
+     - No such fix was made in any release (Spare cells).
+   * - The decoupling is sized by an estimate.
+     - No dynamic drop analysis ran; the cells are five times the charge that
+       each level switches in a cycle at the workload (Decoupling).
    * - The supply currents are estimates.
      - The SRAMs' share of the power comes from their Liberty models, and the
        fast corner's SRAM models are at -55 C, not -40 C.

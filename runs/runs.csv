@@ -43,3 +43,5 @@ release_1_2_pass_1_fault_bench,xcorr_part,whole sign-off,0.723,0.000,0.083,1,0,5
 release_1_2_pass_1_fault_bench,xcorr_top,whole sign-off,1.347,0.000,0.085,549,0,666959
 release_1_2,xcorr_part,whole sign-off,0.687,0.000,0.111,1,0,549754
 release_1_2,xcorr_top,whole sign-off (open: mutants),0.863,0.000,0.093,53,0,675468
+release_1_3,xcorr_part,whole sign-off,0.797,0.000,0.097,4,0,568027
+release_1_3,xcorr_top,whole sign-off (open: mutants),0.871,0.000,0.055,45,0,698009
