@@ -84,6 +84,12 @@ set clock_port_name clk
 set clock_layers Metal2-Metal5
 set cts_cluster_size 8
 set cts_max_skew 0.15
+# Leaves aim at a sharper edge than the libraries' pace (about 104 ps at the
+# registers): with the spare flops among the sinks the tree was two levels
+# deeper than release 1.2.1's and the timer's spread three times the builder's
+# own estimate; with the bound it is shallower and the routed spread of the
+# registers close to release 1.2.1's (runs/skew_1_3.rst)
+set cts_sink_slew 0.09
 set trunk_blocks {}
 set trunk_width *2
 set trunk_spacing *2

@@ -121,11 +121,14 @@ set trunk_spacing *2
 set sram_advance 1.2
 set sram_fast_advance 0.45
 # A chain of buffers on each partition's clock pin aims its registers at the
-# top's own, each of the size that comes closest. Routing adds about 0.07 ns more to the top's leaves than to the
-# short chains (flat view of a routed trial), so the chains aim that much later.
+# top's own, each of the size that comes closest. Release 1.2's layouts needed
+# the chains to aim 0.07 ns later for what routing adds to the top's leaves; on
+# release 1.3's, with the partition's shallower tree, that bias left the
+# partitions' registers 0.02 to 0.15 ns after the top's in the flat view, and
+# none leaves them within 0.04 ns of it (runs/skew_1_3.rst).
 set part_clock_masters {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 set part_clock_buffers 8
-set part_clock_bias 0.07
+set part_clock_bias 0.0
 set sram_buffer_delay 0.2
 set sram_candidates 24
 
