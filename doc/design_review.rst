@@ -278,9 +278,10 @@ pending list.
      - ``make check-floorplan`` and ``make check-floorplan-top`` in the
        release run of release 1.3: 112.07 um and 112.39 um at most, islands
        beside the ring's and template's pin edge and in the
-       rotate-and-accumulate band (``runs/release_1_3.rst``);
-       ``check-floorplan-spares-fault`` fails on a layout with an island
-       removed (140.67 um)
+       rotate-and-accumulate band (``runs/release_1_3.rst``), and in that of
+       release 1.3.1, with the same islands: 112.07 um and 111.74 um
+       (``runs/release_1_3_1.rst``); ``check-floorplan-spares-fault`` fails on
+       a layout with an island removed (140.67 um)
    * - R20
      - The hold-cell limits contradicted each other: the top's allowed about
        one hold cell a spare flip-flop and the partition's one in seven to
@@ -291,9 +292,11 @@ pending list.
        the caps of release 1.2.
      - the trial gave 0.048 and 0.056 hold cells a spare flop on their own
        shift paths, and the release build 0.040 (5 of 126) and 0.033 (6 of
-       180), so 0.04 at both levels (``make hold-cells``); the top's tree
-       stage has 398 against 450, the partition 563 against 540, over for
-       another cause and open in ``signoff/pending``
+       180), so 0.04 at both levels (``make hold-cells``); release 1.3 had
+       398 at the top's tree stage against 450 and 563 in the partition
+       against 540, over because its tree clocked ``pass_phasor`` late;
+       release 1.3.1, with the partition's rebuilt tree, has 368 and 512,
+       within both (``runs/skew_1_3.rst``, ``runs/release_1_3_1.rst``)
    * - R21
      - The skew target was reset to its missed figure, so the miss against
        0.25 ns would drop out of the record.
@@ -302,6 +305,8 @@ pending list.
        no worse than release 1.2.1.
      - the skew row of ``signoff/pending`` and the README's targets
        (``doc/integration_figures.rst`` of the release run): release 1.3
-       gives 0.447 ns, worse than release 1.2.1's 0.312 ns, so the row is
-       open
+       gave 0.447 ns, worse than release 1.2.1's 0.312 ns; release 1.3.1
+       gives 0.279 ns (``runs/skew_1_3.rst``), no worse than release 1.2.1's
+       and within the plan's 0.280 ns, and the row stays open against
+       0.25 ns
 

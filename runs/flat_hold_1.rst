@@ -88,3 +88,9 @@ of the release. The deck, function, power and drop checks of the top were not
 run on this layout. The fix is not part of release 1.3: its layouts and every other figure of the
 release are those of ``12608e2``, and the next release run takes the fix
 through the whole sign-off.
+
+Release 1.3.1 (``bb77487``, ``runs/release_1_3_1.rst``) took the fix through
+the whole sign-off with the partition's rebuilt tree of ``runs/skew_1_3.rst``:
+``make flat-timing`` passed with flat hold +0.054 ns in ``capture`` and
++0.059 ns in the other modes at the fast corner, and the top's whole run
+passed every check but its mutants.

@@ -45,3 +45,5 @@ release_1_2,xcorr_part,whole sign-off,0.687,0.000,0.111,1,0,549754
 release_1_2,xcorr_top,whole sign-off (open: mutants),0.863,0.000,0.093,53,0,675468
 release_1_3,xcorr_part,whole sign-off,0.797,0.000,0.097,4,0,568027
 release_1_3,xcorr_top,whole sign-off (open: mutants),0.871,0.000,0.055,45,0,698009
+release_1_3_1,xcorr_part,whole sign-off,0.878,0.000,0.096,5,0,571249
+release_1_3_1,xcorr_top,whole sign-off (open: mutants),1.041,0.000,0.098,52,0,701371

@@ -2,31 +2,31 @@ name,figure,value
 xcorr_part,bench_ingress_msps,32.003
 xcorr_part,bench_stream_end_ns,240863
 xcorr_part,bench_stream_start_ns,111621
-xcorr_part,cell_area_um2,568027
+xcorr_part,cell_area_um2,571249
 xcorr_part,core_area_um2,1.79224e+06
 xcorr_part,die_area_um2,1.85054e+06
 xcorr_part,excepted_endpoints,0
 xcorr_part,exceptions,1
-xcorr_part,hold_slack_ns,0.096741
+xcorr_part,hold_slack_ns,0.096497
 xcorr_part,period_ns,8.51
-xcorr_part,power_mw,19.8872
-xcorr_part,setup_slack_ns,0.797222
+xcorr_part,power_mw,20.4524
+xcorr_part,setup_slack_ns,0.878151
 xcorr_part,synth_cells,22411
 xcorr_part,timed_endpoints,48540
-xcorr_part,wire_length_um,1.70645e+06
+xcorr_part,wire_length_um,1.70585e+06
 xcorr_top,bench_ingress_msps,32.003
 xcorr_top,bench_stream_end_ns,240863
 xcorr_top,bench_stream_start_ns,111621
-xcorr_top,cell_area_um2,698009
+xcorr_top,cell_area_um2,701371
 xcorr_top,core_area_um2,9.8498e+06
 xcorr_top,die_area_um2,1.0678e+07
 xcorr_top,excepted_endpoints,2450
 xcorr_top,exceptions,3
-xcorr_top,hold_slack_ns,0.055176
+xcorr_top,hold_slack_ns,0.098179
 xcorr_top,max_delays_ns,24.255
 xcorr_top,period_ns,8.51
-xcorr_top,power_mw,89.7257
-xcorr_top,setup_slack_ns,0.871266
-xcorr_top,synth_cells,26801
+xcorr_top,power_mw,92.0322
+xcorr_top,setup_slack_ns,1.04145
+xcorr_top,synth_cells,26785
 xcorr_top,timed_endpoints,68427
-xcorr_top,wire_length_um,3.59996e+06
+xcorr_top,wire_length_um,3.58043e+06

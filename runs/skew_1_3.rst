@@ -33,9 +33,9 @@ to 10 against 7 to 8), has 59 more buffers (1,146 against 1,087) for the 126
 spare flops among its 5,418 sinks, and the timer's spread of the registers at
 the tree stage grew from 0.300 to 0.420 ns. Routed, the late edges of the
 registers lie 0.268 ns apart against 0.157 ns. The spread is by region, not
-at random: the registers of the rotate-and-accumulate band sit at level 10
-and come about 0.1 ns after the descriptor queue at level 9, where both were
-at levels 7 and 8 in release 1.2.1.
+at random: the registers of the rotate-and-accumulate band's entries sit at
+levels 9 and 10 and come about 0.15 ns after the descriptor queue's at level
+9, where release 1.2.1 clocked them at levels 8 and 7, about 0.04 ns apart.
 
 * With the spare flops' clock pins taken off the tree while it is built (a
   diagnostic only, the flops left unclocked), the tree had 990 buffers and
@@ -126,7 +126,7 @@ Results
      -
      - +0.628 ns (the top of ``1cf0a6a``)
      - +0.567 ns
-   * - partition setup and hold (laypnr's final report, slow / fast)
+   * - partition setup and hold (the router's final report, slow / fast)
      -
      - +0.719 / +0.045 ns
      - +0.567 / +0.072 ns
@@ -162,8 +162,8 @@ Each at the tree stage or through a whole build; none is in the flow.
    * - trial
      - reason tried
      - result
-   * - ``repair_clock_tree`` after the tree
-     - the router's own command to even out a tree
+   * - the router's own command to even out a standing tree, after the tree
+     - a tree evened out by the timer's delays
      - its round was undone (skew 187 ps against 166 ps by its own measure)
    * - leaf clusters of at most 60 um
      - shorter leaf nets, less load difference
@@ -198,4 +198,7 @@ Each at the tree stage or through a whole build; none is in the flow.
 The leaf slew's effect is not monotonic in these trials (0.08 and 0.09 ns
 narrow the spread, 0.10 ns less so, and 0.08 ns takes 144 more hold cells),
 so the setting is one of two trials that met both targets, not the best of a
-sweep. The release run records the sign-off figures (``runs/release_1_3_1.rst``).
+sweep. The release run of release 1.3.1 (``runs/release_1_3_1.rst``) rebuilt
+the same layouts from a clean checkout and gave the same hold cells, flat
+timing and power; its integration figures, made with OpenROAD's timer where
+this run used the router's own, give a skew of all registers of 0.279 ns.
