@@ -196,17 +196,17 @@ module xcorr_regs (
 
   always_comb begin
     template_clamped = template_word[6:0];
-    if (template_word < TEMPLATE_MIN)
+    if (template_word[6:0] < TEMPLATE_MIN[6:0])
       template_clamped = TEMPLATE_MIN[6:0];
-    if (template_word > TEMPLATE_MAX)
+    if (template_word[6:0] > TEMPLATE_MAX[6:0])
       template_clamped = TEMPLATE_MAX[6:0];
   end
 
   always_comb begin
     integ_clamped = integ_word[14:0];
-    if (integ_word < INTEG_MIN)
+    if (integ_word[14:0] < INTEG_MIN[14:0])
       integ_clamped = INTEG_MIN[14:0];
-    if (integ_word > INTEG_MAX)
+    if (integ_word[14:0] > INTEG_MAX[14:0])
       integ_clamped = INTEG_MAX[14:0];
   end
 

@@ -163,6 +163,19 @@
     check_clamp(ADDR_INTEG_LEN, 31251, 31250, 32'h7fff, "INTEG_LEN");
     check_clamp(ADDR_INTEG_LEN, 32767, 31250, 32'h7fff, "INTEG_LEN");
 
+    // only the length field is clamped, with the other bits and strobes ignored
+    check_clamp(ADDR_TEMPLATE_LEN, 32'h0000_0085, 5, 32'hffff_ffff, "TEMPLATE_LEN");
+    write_strobed(ADDR_TEMPLATE_LEN, 32'h0000_ff00, 4'b0010);
+    expect_read(ADDR_TEMPLATE_LEN, 5, 32'hffff_ffff, "TEMPLATE_LEN holding 5, written with 0000ff00 and strobes 0010");
+    check_clamp(ADDR_TEMPLATE_LEN, 32'h0000_0100, 1, 32'hffff_ffff, "TEMPLATE_LEN");
+    check_clamp(ADDR_TEMPLATE_LEN, 32'hffff_ff80, 1, 32'hffff_ffff, "TEMPLATE_LEN");
+    check_clamp(ADDR_INTEG_LEN, 32'h0000_8007, 7, 32'hffff_ffff, "INTEG_LEN");
+    check_clamp(ADDR_INTEG_LEN, 32'h0001_0000, 2, 32'hffff_ffff, "INTEG_LEN");
+    check_clamp(ADDR_INTEG_LEN, 32'hffff_0003, 3, 32'hffff_ffff, "INTEG_LEN");
+    write_ok(ADDR_INTEG_LEN, 7);
+    write_strobed(ADDR_INTEG_LEN, 32'h00ff_0000, 4'b0100);
+    expect_read(ADDR_INTEG_LEN, 7, 32'hffff_ffff, "INTEG_LEN holding 7, written with 00ff0000 and strobes 0100");
+
     // a read and a write of one address at the same edge
     same_edge(ADDR_THRESHOLD, 32'h0000_0077, 32'hff, "THRESHOLD");
     same_edge(ADDR_DOPPLER_STEP + 16'hc, $urandom, 32'hffff_ffff, "DOPPLER_STEP[3]");
