@@ -2,7 +2,6 @@ module xcorr_mag_store (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic         mbist_active,
 
   input  logic [3:0]   write_valid,
   input  logic [31:0]  write_lag,
@@ -123,7 +122,7 @@ module xcorr_mag_store (
     logic [31:0] word;
 
     // dump writes first, register reads second, search reads last
-    assign blocked = mbist_active || test_en;
+    assign blocked = test_en;
     assign write_low = write_valid[2*s] && !blocked;
     assign write_high = write_valid[2*s+1] && !blocked;
     assign search_here = search_valid && search_carrier[1] == 1'(s) && !blocked;

@@ -612,7 +612,6 @@ module xcorr_top (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
-    .mbist_active      (mbist_active),
     .write_valid       (write_valid),
     .write_lag         (write_lag),
     .write_data        (write_data),

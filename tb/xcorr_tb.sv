@@ -1374,16 +1374,35 @@ module xcorr_tb;
   // memory test, then normal traffic
   task automatic run_mbist();
     logic [31:0] value;
+    int response;
     longint start_edge;
     longint done_edge;
+    longint read_edge;
     mbist_en = 1'b1;
     power_up();
     start_edge = core_reset_exit_edge;
     mark_alone = 1;
     wait_cycles(1);
     mark_alone = 0;
-    while (!mbist_done && edge_count < start_edge + 10 * 512 + 200) @(clk_tick);
-    done_edge = edge_count;
+
+    // a magnitude read offered while the test runs waits for its end
+    fork
+      begin
+        while (!mbist_done && edge_count < start_edge + 10 * 512 + 200) @(clk_tick);
+        done_edge = edge_count;
+      end
+      begin
+        wait_cycles(1000);
+        reg_read(magnitude_address(3, 200), value, response);
+        read_edge = access_response_edge;
+      end
+    join
+    if (response != OKAY) begin
+      fail($sformatf("magnitude read during the memory test answered %0d", response));
+    end else if (read_edge < done_edge || read_edge > done_edge + 32) begin
+      fail($sformatf("magnitude read during the memory test answered %0d cycles after mbist_done rose",
+                     read_edge - done_edge));
+    end
     if (!mbist_done) begin
       fail("mbist_done did not rise");
     end else if (done_edge < start_edge + 10 * 512) begin
