@@ -334,12 +334,17 @@ reset at the AXI ports).
      - F + 1
    * - the domain is in reset, and for ``rst_n`` ``in_ready`` and ``rpt_valid`` are low and no AXI access is taken
      - F + 3
-   * - last rising edge of ``axi_clk_out``, where both resets are low
+   * - last rising edge of ``axi_clk_out``, where both resets are sampled low
+       together at two or more consecutive edges, the first being F
      - at or before F + 5
    * - the domain leaves reset
      - E + 3
-   * - ``axi_clk_out`` rises again, and at every second edge after it
+   * - ``axi_clk_out`` rises again after it stopped, and at every second edge
+       after it
      - E + 5
+
+Where both resets are low together at one edge only, ``axi_clk_out`` runs on
+unchanged.
 
 The AXI ready outputs come straight from flops on ``axi_clk``. A ready raised
 before the core entered reset is taken by the master at the latest at the edge
@@ -410,8 +415,10 @@ Memory test
 C- on all 18 SRAMs at once in the ``mbist`` mode's timing (``clk`` at 8.51
 ns). ``mbist_done`` rises after the number of cycles in the table above and
 stays high, with ``mbist_fail`` valid, until ``mbist_en`` falls or the core is
-reset. The register ``MBIST_FAIL`` tells which macro failed. While the test
-runs, ``in_ready`` is low, and afterwards the time base starts unaligned.
+reset. The register ``MBIST_FAIL`` tells which macro failed. The test ends when
+``mbist_done`` rises, and an AXI access that waited for it completes then. From
+the reset release until ``mbist_en`` falls, ``in_ready`` is low, and afterwards
+the time base starts unaligned.
 ``mbist_en`` rising at any other time starts nothing (design plan, section
 Memory test).
 

@@ -279,7 +279,10 @@ Registers
 Writes to ``TEMPLATE_LEN``, ``INTEG_LEN``, ``DOPPLER_STEP`` and ``CTRL`` take
 effect at once and make every carrier's integrations in progress invalid; a
 write to ``NCO_FREQ[c]`` or to carrier ``c``'s template does so for carrier
-``c`` alone (see the validity rule in the design plan). Clearing ``ENABLE``
+``c`` alone (see the validity rule in the design plan). The time base decides
+at each announcement whether the next segment opens an integration, so after an
+``INTEG_LEN`` write the segment announced next is still grouped by the old
+value, and the new value applies from the segment after it. Clearing ``ENABLE``
 stops announcements at once; setting it again waits for a mark.
 
 Requests that meet on one resource
@@ -302,6 +305,10 @@ Requests that meet on one resource
      - The write is done first; the read returns the new value.
    * - Configuration write in mid-integration
      - Applies at once; the integrations in progress are not reported.
+   * - Configuration write while samples stream
+     - Applies to every sample accepted after its response and to none
+       accepted before its address and data handshake. In between the order
+       is free, also against the announcements that validity counts from.
    * - Report back-pressure for longer than an integration
      - Correlation goes on; each newer result of a carrier whose list is held
        is dropped and counted in ``DROPPED_RESULTS``.
@@ -316,19 +323,24 @@ Requests that meet on one resource
        ``rst_n`` falls; no transfer happens until the core leaves reset.
    * - AXI template, ``NCO_FREQ`` or magnitude access while the memory test
        runs
-     - The access waits until the test ends, then completes with OKAY.
+     - The access waits until the test ends and completes with OKAY once
+       ``mbist_done`` has risen, also while ``mbist_en`` is still high.
    * - Time mark during a dump
      - A mark in the window only re-aligns and the dump goes on. A mark outside
-       it cuts the dump, which is discarded.
+       it cuts the dump, which is discarded. The magnitude memory then keeps the
+       words of the lags that the cut dump reached. A dump that is discarded
+       because its integration became invalid writes none.
 
 Clock and reset at the AXI ports
 ================================
 
 The AXI master must run on ``axi_clk_out``, which is ``clk`` divided by two.
-Where both resets are first sampled low at the rising edge F of ``clk``,
-``axi_clk_out`` rises for the last time at or before F + 5 and then stays low.
-Where either reset is then first sampled high at edge E, it rises at E + 5 and
-at every second edge after it. A reset of one domain alone never changes it.
+Where both resets are sampled low together at two or more consecutive rising
+edges of ``clk``, the first being F, ``axi_clk_out`` rises for the last time at
+or before F + 5 and then stays low. Where either reset is then first sampled
+high at edge E, it rises at E + 5 and at every second edge after it. Where both
+are low together at one edge only, ``axi_clk_out`` runs on unchanged, and a
+reset of one domain alone never changes it.
 
 Partition ports
 ===============
@@ -382,7 +394,7 @@ flops in the same cycle.
    * - ``dop_start``
      - in
      - 9
-     - start slot, modulo 512
+     - start slot, modulo 512, where the first slot after reset is slot 0
    * - ``dop_tseg``
      - in
      - 6
@@ -403,7 +415,9 @@ flops in the same cycle.
    * - ``cfg_req``, ``cfg_we``
      - in
      - 1 each
-     - one-cycle request; write when ``cfg_we``
+     - one-cycle request; write when ``cfg_we``. An ``NCO_FREQ`` write taken
+       at one edge applies from the sample presented on ``smp_`` at the next
+       edge.
    * - ``cfg_addr``
      - in
      - 10

@@ -99,8 +99,9 @@ The NCO holds a 32-bit phase ``theta``, zero after reset. Each accepted sample
 ``(I, Q)`` is mixed with ``p = theta[31:24]`` and shift 15, giving a 17-bit
 result (at most 46,341 in magnitude), and then ``theta`` advances by the
 carrier's ``NCO_FREQ`` register, modulo ``2**32``. A write to ``NCO_FREQ``
-applies from the next accepted sample; the phase is never reset by a mark or a
-realignment.
+applies to every sample accepted after its AXI response and to none accepted
+before its address and data handshake (interface, Requests that meet on one
+resource). The phase is never reset by a mark or a realignment.
 
 Decimator (partition)
 ---------------------
@@ -123,13 +124,16 @@ the marked sample. Each closed slot yields one decimated sample.
 The gain is ``8**3 = 512``, so full-scale input gives at most
 ``46,341 * 512 < 2**25``, and 26 bits hold every comb value exactly. A slot that
 a mark shortens spans fewer than eight samples, and the three outputs that
-follow it are formed over uneven spans. They are computed by the same formulas,
-so they are deterministic and still cannot overflow, but their filter response
-is distorted. With a 64-segment template that touches 3 of 8,192 chips.
+follow it are formed over uneven spans. They are computed by the same formulas
+and are deterministic, but the whole history of the integrators enters their
+combs, so their comb values can take any 26-bit value, wrapping, and the output
+saturates. Their filter response is distorted. With a 64-segment template
+that touches 3 of 8,192 chips.
 
 All registers of the decimator are zero after reset. The top counts slots with
 the same rule, so that slot *k* since reset is decimated sample *k* in every
-partition, and its sample ring address is ``k mod 512``.
+partition, and its sample ring address is ``k mod 512``. The first slot after
+reset is slot 0.
 
 Sample ring (partition, 512x32)
 -------------------------------
@@ -280,11 +284,25 @@ expected start of the next template is ``T = start + 128 * TEMPLATE_LEN``.
   ``MISSED_MARKS`` counts one.
 * Any other mark realigns: the current integration is abandoned and not
   dumped, ``realign`` goes to every partition with the marked sample, and a new
-  integration starts at ``m`` with template segment 0.
+  integration starts at ``m`` with template segment 0. Its first segment is
+  announced 32 cycles after the mark, so a configuration write in those cycles
+  leaves the integration that it starts valid.
 
 The announcement at ``T`` is held until ``T + 16``, because until then a late
 mark cannot be told from a missing one. Samples are never lost by the hold: the
 previous segment, still queued, keeps the ring from being overwritten.
+
+A write to ``TEMPLATE_LEN`` moves ``T`` at once. Where a lower value puts
+``T + 16`` in the past, the template wraps at the next slot, ``MISSED_MARKS``
+counts one, and the wrap takes the start slot 16 slots before that slot. A later
+mark realigns. Where a higher value makes a slot already passed a boundary, that
+boundary is not announced, and the template goes on to the next one.
+
+A mark sampled while ``in_ready`` is low is acted on at once. The segment that
+it opens is announced as for any other mark, counted from the edge that samples
+the mark, also where the marked sample transfers much later. ``INTEG_COUNT``
+therefore moves at that time, and a configuration write in the gap invalidates
+the new integration.
 
 An integration holds ``INTEG_LEN`` consecutive segments (2 to 31,250). The first
 integration after a realignment starts at the mark; each later one starts with
@@ -435,10 +453,11 @@ The divider flop is set (enable low, ``axi_clk`` stopped) only while both
 resets are asserted, so a reset of one domain alone never stops, shortens or
 shifts ``axi_clk``. The set waits one cycle after both synchronized resets are
 asserted, so the AXI slave still sees an edge with its reset asserted. Counted
-at the ports: where both resets are first sampled low at edge F, ``axi_clk``
-gives its last rising edge at or before F + 5; where either reset is then first
-sampled high at edge E, ``axi_clk`` rises at E + 5 and at every second edge
-after it. In test mode the gate's test
+at the ports: where both resets are sampled low together at two or more
+consecutive edges, the first being F, ``axi_clk`` gives its last rising edge at
+or before F + 5; where either reset is then first sampled high at edge E,
+``axi_clk`` rises at E + 5 and at every second edge after it. Where both are low
+together at one edge only, ``axi_clk`` runs on unchanged. In test mode the gate's test
 enable is high, so ``axi_clk`` is ``clk`` and every flop shifts and captures
 on ``clk``.
 
@@ -539,10 +558,11 @@ on all 18 macros at once through their BIST ports: up (w0); up (r0, w1); up (r1,
 w0); down (r0, w1); down (r1, w0); up (r0), with all-zero and all-one
 backgrounds and full bit masks. The partitions compare their own read data and
 keep a sticky fail bit per macro; the top does the same for the two magnitude
-SRAMs. ``mbist_done`` rises when the test ends and stays high, with
-``mbist_fail`` valid, until ``mbist_en`` falls or the core is reset. While
-the test runs, from that reset release until ``mbist_en`` falls, ``in_ready``
-is low and the time base is idle; afterwards the time base starts unaligned.
+SRAMs. The test ends when ``mbist_done`` rises, and ``mbist_done`` then stays
+high, with ``mbist_fail`` valid, until ``mbist_en`` falls or the core is reset.
+From that reset release until ``mbist_en`` falls, ``in_ready`` is low and the
+time base is idle; afterwards the time base starts unaligned. An AXI access
+that waited for the test completes once ``mbist_done`` has risen.
 ``mbist_en`` rising at any other time starts nothing. ``A_BIST_EN`` changes only with every enable of
 the macro low in the cycle before and after. The test takes ``10 * 512`` cycles
 plus about 20.
