@@ -69,7 +69,7 @@
       "+test=workload",
       "+test=tag",
       "+test=marks,template_len",
-      "+test=longint",
+      "+test=longint,decimator_range",
       "+test=backpressure",
       "+test=axi",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import sys
 from pathlib import Path
 
@@ -40,6 +41,31 @@ MARKS_PLAN = [
     ("outside the window", 1430, 3),
 ]
 MARKS_SLOTS = 1440
+
+# steered C3 on I and Q, None for noise
+RANGE_LOW = 2**25 - 256
+RANGE_HIGH = 2**25 - 1
+RANGE_TARGETS = [
+    (RANGE_LOW, None),
+    (None, RANGE_HIGH),
+    (2**25 - 128, 2**25 - 128),
+    (RANGE_HIGH, None),
+    (None, RANGE_LOW),
+    (2**25 - 37, 2**25 - 200),
+    (RANGE_LOW + 1, None),
+    (None, RANGE_HIGH - 1),
+    (2**25 - 64, 2**25 - 192),
+]
+RANGE_SPACINGS = [spacing for spacing in range(960, 1089) if spacing % model.SLOT_SAMPLES]
+RANGE_TAIL_MARKS = 4
+RANGE_TAIL_SAMPLES = 320
+
+# weights of a full slot's samples in its own C3
+SLOT_WEIGHTS = [math.comb(model.SLOT_SAMPLES + 1 - n, 2) for n in range(model.SLOT_SAMPLES)]
+
+# mixer output at NCO_FREQ 0, rising with the input
+MIXER_IN = np.arange(-32768, 32768, dtype=np.int64)
+MIXER_OUT = model.mix(MIXER_IN, np.zeros_like(MIXER_IN), 0)[0]
 
 
 def frequency_word(megahertz):
@@ -107,6 +133,39 @@ def quantize(signal, marks):
     q = np.clip(np.rint(signal.imag), -32768, 32767).astype(np.int64)
     clipped = int(np.count_nonzero(i != np.rint(signal.real)) + np.count_nonzero(q != np.rint(signal.imag)))
     return np.stack([i, q, np.asarray(marks, dtype=np.int64)], axis=1), clipped
+
+
+def unmix(value):
+    return int(MIXER_IN[np.searchsorted(MIXER_OUT, value)])
+
+
+def steer(values, change):
+    # Spread a change of C3 over the slot, largest weight first, within the
+    # mixer's output range. None where the slot cannot reach it.
+    values = [int(value) for value in values]
+    low, high = int(MIXER_OUT[0]), int(MIXER_OUT[-1])
+    for n, weight in enumerate(SLOT_WEIGHTS):
+        step = min(max(round(change / weight), low - values[n]), high - values[n])
+        values[n] += step
+        change -= weight * step
+    return values if change == 0 else None
+
+
+def steer_slot(components, marks, mark, targets):
+    end = mark + model.SLOT_SAMPLES
+    closes, _ = model.slot_plan(marks[:end])
+    steered = []
+    for component, target in zip(components, targets):
+        if target is None:
+            steered.append(None)
+            continue
+        base = int(model.comb(component[:end], closes)[-1])
+        change = model.wrap(target - base, 26)
+        values = steer(component[mark:end], change)
+        if values is None:
+            return None
+        steered.append(values)
+    return len(closes) - 1, steered
 
 
 def mark_samples(plan):
@@ -185,11 +244,67 @@ def longint_case(rng):
     return writes, samples, {"lags": LONGINT_LAGS, "bins": LONGINT_BINS}
 
 
+def decimator_range_case(rng):
+    template_len, integ_len = 1, 2
+    templates = random_templates(rng, template_len)
+    writes = configuration(template_len, integ_len, 0x10, distinct_words(rng, 4),
+                           [0] * model.CARRIERS, templates)
+    limit = (len(RANGE_TARGETS) + RANGE_TAIL_MARKS + 1) * max(RANGE_SPACINGS) + RANGE_TAIL_SAMPLES
+    i = rng.integers(-32768, 32768, size=limit)
+    q = rng.integers(-32768, 32768, size=limit)
+    marks = np.zeros(limit, dtype=np.int64)
+    marks[0] = 1
+
+    # Each mark opens a slot whose eight samples are set from the integrator
+    # state, so that its C3 lands on the target. Where no spacing reaches it,
+    # the noise after the previous steered slot is drawn again.
+    positions = [0]
+    steered = []
+    for targets in RANGE_TARGETS:
+        found = None
+        while found is None:
+            mixed = model.mix(i, q, 0)
+            for spacing in rng.permutation(RANGE_SPACINGS):
+                mark = positions[-1] + int(spacing)
+                marks[mark] = 1
+                found = steer_slot(mixed, marks, mark, targets)
+                if found is not None:
+                    break
+                marks[mark] = 0
+            if found is None:
+                free = positions[-1] + model.SLOT_SAMPLES
+                i[free:] = rng.integers(-32768, 32768, size=limit - free)
+                q[free:] = rng.integers(-32768, 32768, size=limit - free)
+        slot, values = found
+        for raw, new_values in zip((i, q), values):
+            if new_values is not None:
+                raw[mark:mark + model.SLOT_SAMPLES] = [unmix(value) for value in new_values]
+        steered += [(slot, component, target) for component, target in enumerate(targets) if target is not None]
+        positions.append(mark)
+
+    for spacing in rng.choice(RANGE_SPACINGS, size=RANGE_TAIL_MARKS):
+        positions.append(positions[-1] + int(spacing))
+        marks[positions[-1]] = 1
+    count = positions[-1] + RANGE_TAIL_SAMPLES
+    samples = np.stack([i[:count], q[:count], marks[:count]], axis=1)
+
+    # steered values in the final stream
+    closes, _ = model.slot_plan(samples[:, 2])
+    mixed = model.mix(samples[:, 0], samples[:, 1], 0)
+    for slot, component, target in steered:
+        value = int(model.comb(mixed[component], closes)[slot])
+        if value != target or not RANGE_LOW <= value <= RANGE_HIGH:
+            raise ValueError(f"decimator_range: slot {slot} component {component} has C3 {value}, "
+                             f"steered to {target}")
+    return writes, samples, {"steered": steered}
+
+
 BUILDERS = {
     "workload": workload_case,
     "tag": tag_case,
     "marks": marks_case,
     "longint": longint_case,
+    "decimator_range": decimator_range_case,
 }
 
 
@@ -220,6 +335,20 @@ def check(name, expected, result):
         reported = sorted({model.report_fields(word)["integration"] for word in result.reports})
         if reported != expected["integrations"]:
             problems.append(f"reported integrations {reported}")
+    if "steered" in expected:
+        dumped = {(dump.alignment, dump.integration) for dump in result.dumps if dump.taken}
+        reported = {model.report_fields(word)["integration"] for word in result.reports}
+        for slot, component, _ in expected["steered"]:
+            outputs = {int(result.decimated[c][component][slot]) for c in range(model.CARRIERS)}
+            if outputs != {32767}:
+                problems.append(f"slot {slot} component {component} decimates to {sorted(outputs)}")
+            windows = [(segment.alignment, segment.integration) for segment in result.timing.segments
+                       if segment.outcome == "done" and segment.start <= slot <= segment.last_sample]
+            if not any(window in dumped and window[1] in reported for window in windows):
+                problems.append(f"slot {slot} is in no reported integration")
+        if result.timing.realignments != [0] or result.timing.missed_marks:
+            problems.append(f"realignments {result.timing.realignments}, "
+                            f"missed marks {result.timing.missed_marks}")
     if not result.reports:
         problems.append("no reports")
     carriers = {model.report_fields(word)["carrier"] for word in result.reports}
@@ -267,6 +396,8 @@ def main():
               f"{checked} magnitude words checked, missed marks {result.timing.missed_marks}")
         if "lags" in expected:
             print(f"  tag found at (carrier, integration, rank): {tag_ranks(result, expected['lags'], expected['bins'])}")
+        if "steered" in expected:
+            print(f"  steered C3 at (slot, component, value): {expected['steered']}")
         for problem in problems:
             print(f"  {name}: {problem}")
         failed = failed or bool(problems)

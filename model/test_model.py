@@ -93,6 +93,18 @@ def test_cic_integrators_wrap():
     assert output.tolist()[2:] == [1000] * (count // 8 - 2)
 
 
+@pytest.mark.parametrize("value", [2**25 - 256, 2**25 - 255, 2**25 - 128, 2**25 - 1])
+def test_cic_rounds_top_of_comb_range_up(value):
+    assert model.rnd(value, 9) == 65536
+    assert model.sat(model.rnd(model.wrap(value, 26), 9), 32767) == 32767
+
+
+def test_cic_comb_is_wrapped_c3():
+    closes = [7, 15, 23, 31]
+    assert model.comb([1000] * 32, closes).tolist() == [120000, 456000, 512000, 512000]
+    assert model.comb([-46341] * 32, closes).tolist()[-1] == -46341 * 512
+
+
 def test_slot_plan():
     marks = [0] * 40
     marks[0] = 1
@@ -363,6 +375,19 @@ def test_marks_timeline():
     window = result.window()
     assert window[:144] == [None] * 144
     assert None not in window[144:256]
+
+
+def test_decimator_range_slots():
+    _, samples, expected, result = gen_cases.build("decimator_range")
+    closes, _ = model.slot_plan(samples[:, 2])
+    mixed = model.mix(samples[:, 0], samples[:, 1], 0)
+    steered = expected["steered"]
+    assert {component for _, component, _ in steered} == {0, 1}
+    assert {gen_cases.RANGE_LOW, gen_cases.RANGE_HIGH} <= {value for _, _, value in steered}
+    for slot, component, value in steered:
+        assert gen_cases.RANGE_LOW <= int(model.comb(mixed[component], closes)[slot]) == value
+        assert all(int(result.decimated[c][component][slot]) == 32767 for c in range(model.CARRIERS))
+    assert gen_cases.check("decimator_range", expected, result) == []
 
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"

@@ -141,15 +141,19 @@ def mix(i, q, frequency):
     return rotate(np.asarray(i, dtype=np.int64), np.asarray(q, dtype=np.int64), p, 15)
 
 
-def decimate(x, closes):
+def comb(x, closes):
     mask = (1 << 26) - 1
     first = np.cumsum(np.asarray(x, dtype=np.int64)) & mask
     second = np.cumsum(first) & mask
     third = np.cumsum(second) & mask
-    comb = third[np.asarray(closes, dtype=np.int64)]
+    value = third[np.asarray(closes, dtype=np.int64)]
     for _ in range(3):
-        comb = np.diff(comb, prepend=0) & mask
-    return sat(rnd(wrap(comb, 26), 9), 32767)
+        value = np.diff(value, prepend=0) & mask
+    return wrap(value, 26)
+
+
+def decimate(x, closes):
+    return sat(rnd(comb(x, closes), 9), 32767)
 
 
 def chips(words, segment):

@@ -1191,6 +1191,13 @@ module xcorr_tb;
     run_case("longint");
   endtask
 
+  task automatic run_decimator_range();
+    power_up();
+    run_case("decimator_range");
+    if (realign_count != 1) fail("decimator_range: a mark after the first realigned");
+    if (missed_count != 0) fail("decimator_range: the case has a missing mark");
+  endtask
+
   // report back-pressure across several integrations
   task automatic run_backpressure();
     list_t expected_lists[$];
@@ -1483,6 +1490,7 @@ module xcorr_tb;
       "tag": run_tag();
       "marks": run_marks();
       "longint": run_longint();
+      "decimator_range": run_decimator_range();
       "backpressure": run_backpressure();
       "axi": run_axi();
       "reset_core": run_reset_core();
