@@ -12,7 +12,7 @@ module xcorr_cic (
 );
 
   localparam int WIDTH = 26;
-  localparam logic signed [16:0] LIMIT = 17'sd32767;
+  localparam logic signed [17:0] LIMIT = 18'sd32767;
 
   // slot boundaries
   logic [2:0] fill;
@@ -190,10 +190,10 @@ module xcorr_cic (
   end
 
   // round by 2**9, then saturate
-  logic signed [16:0] round_i;
-  logic signed [16:0] round_q;
+  logic signed [17:0] round_i;
+  logic signed [17:0] round_q;
 
-  function automatic logic signed [15:0] saturate(input logic signed [16:0] value);
+  function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
     if (value > LIMIT) begin
       saturate = 16'sd32767;
     end else if (value < -LIMIT) begin
@@ -208,8 +208,8 @@ module xcorr_cic (
       round_i <= '0;
       round_q <= '0;
     end else begin
-      round_i <= 17'((comb3_i + 26'sd256) >>> 9);
-      round_q <= 17'((comb3_q + 26'sd256) >>> 9);
+      round_i <= 18'((27'(comb3_i) + 27'sd256) >>> 9);
+      round_q <= 18'((27'(comb3_q) + 27'sd256) >>> 9);
     end
   end
 
