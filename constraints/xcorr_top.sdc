@@ -46,9 +46,16 @@ if {!$test} {
 }
 
 # mode pins
-foreach {port value} [list test_mode $test scan_en $shift mbist_en [expr {$mode eq "mbist"}]] {
+foreach {port value} [list test_mode $test scan_en $shift] {
   # the tester holds this pin still for the whole mode
   set_case_analysis $value [get_ports $port]
+}
+
+# mbist_en is held low through scan, but in func and mbist its fall ends a
+# running test while clk runs, so there it is timed into the flop that
+# samples it, with the port budget below
+if {$test} {
+  set_case_analysis 0 [get_ports mbist_en]
 }
 
 # on-chip variation

@@ -83,8 +83,9 @@ Views
 
 The timing model times the AXI ports on ``clk``, not on ``axi_clk_out``,
 because the model cannot hold paths that a generated clock launches. The arcs
-are those of the ``clk`` edge that ``axi_clk`` passes. ``test_mode`` and
-``mbist_en`` have no arcs, since every mode holds them by case analysis. The
+are those of the ``clk`` edge that ``axi_clk`` passes. ``test_mode`` has no
+arcs, since every mode holds it by case analysis. ``mbist_en`` has setup and
+hold arcs on ``clk``, because ``func`` and ``mbist`` time it. The
 model's delays already carry the 5% derates of the session that wrote it, so
 the chip's timer must not derate the block's arcs again. ``make check-views``
 compares each model with the routed layout and its corner parasitics at the
@@ -422,8 +423,12 @@ the time base starts unaligned.
 ``mbist_en`` rising at any other time starts nothing (design plan, section
 Memory test).
 
-The scan and memory-test pins are timed in ``func`` and ``mbist`` at half the
-period each way (Ports).
+``mbist_en``, ``mbist_done``, ``mbist_fail``, ``scan_in`` and ``scan_out`` are
+timed in ``func`` and ``mbist`` at half the period each way (Ports).
+``mbist_en`` may fall while ``clk`` runs, and the flop that samples it is timed
+against that budget. ``test_mode`` and ``scan_en`` are held by case analysis in
+every mode of the constraints, so their budgets in the table are not checked
+there; the Liberty views carry the arcs of ``scan_en`` (Scan capture).
 
 Spare cells
 ===========

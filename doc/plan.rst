@@ -522,7 +522,7 @@ Modes
      - case analysis
      - clocks
    * - ``func``
-     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+     - ``test_mode`` 0, ``scan_en`` 0
      - ``clk`` 8.51 ns, ``axi_clk`` and ``axi_clk_out`` 17.02 ns
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1, ``mbist_en`` 0
@@ -531,8 +531,12 @@ Modes
      - ``test_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0
      - ``clk`` 40 ns
    * - ``mbist``
-     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+     - ``test_mode`` 0, ``scan_en`` 0
      - ``clk`` 8.51 ns, ``axi_clk`` and ``axi_clk_out`` 17.02 ns
+
+``mbist_en`` is held only in ``shift`` and ``capture``. In ``func`` and
+``mbist`` it is timed into the flop that samples it, because its fall ends a
+running test while ``clk`` runs.
 
 Every flop is a scan flop, and every clock gate is ``sg13g2_slgcp_1`` behind
 the wrapper ``xcorr_clock_gate``. Each level has eight scan chains; top-level

@@ -85,7 +85,7 @@ set scan_gate_penalty 300.0
 set scan_domains {axi_clk *u_clock_div.u_gate*}
 set scan_keep_out {*_reset.stage1* *_reset.stage2*}
 set scan_partitions {u_part0 u_part1 u_part2 u_part3}
-set held_ports {scan_en test_mode mbist_en}
+set held_ports {scan_en test_mode}
 
 # Spare islands on a grid over the rows. A point in a keep-out moves to the
 # nearest legal place, and is merged into an island within spare_merge of it.

@@ -16,7 +16,8 @@ TIMER = $(OPENROAD) -threads $(THREADS) -no_init -exit
 HANDOFF_DROP_CORNER := slow_1p08V_125C
 
 .PHONY: views-partition-arcs views-attempts
-.PHONY: handoff views-top view-reports check-views check-views-fault sdc-reports check-sdc check-sdc-fault
+.PHONY: handoff views-top view-reports check-views check-views-fault sdc-reports check-sdc check-sdc-fault \
+  check-sdc-held-fault
 
 # the top's views, one session a corner, each on the partition's view of its corner
 TOP_LEF := $(TOP)/xcorr_top.lef
@@ -150,6 +151,16 @@ check-sdc-fault: $(TOP)/final_func.sdc $(TOP)/report.done
 	cat $(SDC_CHECK)/fault/verdict.log
 	grep -q '^MISS xcorr_top func slow_1p08V_125C' $(SDC_CHECK)/fault/verdict.log
 	grep -qE '^(\[WARNING|\[ERROR|Warning|Error).*gone_' $(SDC_CHECK)/fault/check.log
+
+# mbist_en held by case analysis in a copy of the top's mbist constraints
+check-sdc-held-fault: $(TOP)/final_mbist.sdc $(TOP)/report.done
+	rm -rf $(SDC_CHECK)/held-fault && mkdir -p $(SDC_CHECK)/held-fault
+	{ cat $<; echo 'set_case_analysis 1 [get_ports {mbist_en}]'; } > $(SDC_CHECK)/held-fault/xcorr_top_mbist.sdc
+	! { $(call sdc_check,xcorr_top,mbist,slow_1p08V_125C,$(SDC_CHECK)/held-fault/xcorr_top_mbist.sdc,$(SDC_CHECK)/held-fault/check.log); } \
+	  > $(SDC_CHECK)/held-fault/verdict.log
+	cat $(SDC_CHECK)/held-fault/verdict.log
+	grep -qx 'Error: check_sdc: mbist_en is not timed in mbist' $(SDC_CHECK)/held-fault/check.log
+	test $$(grep -c '^Error: check_sdc:' $(SDC_CHECK)/held-fault/check.log) -eq 1
 
 # Hand-off of both levels, with the final reports of sign-off, of the own
 # supply checks and of the view and constraint checks. A report that is
