@@ -77,7 +77,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14",
       "+test=mbist",
-      "+test=segment_wait"
+      "+test=segment_wait,queue_depth"
     ],
     "timescale": "1ns/1ps"
   },

@@ -83,7 +83,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14",
       "+test=mbist",
-      "+test=mark_reset +verilator+rand+reset+2 +verilator+seed+21"
+      "+test=mark_reset,queue_depth +verilator+rand+reset+2 +verilator+seed+21"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,6 +4,7 @@ import numpy as np
 import pytest
 
 import gen_cases
+import gen_queue_depth
 import gen_template_len
 import xcorr_model as model
 
@@ -312,6 +313,13 @@ def test_length_lowered_below_position_wraps_at_once():
     assert timing.missed_marks == 3
 
 
+def test_length_changes_apply_in_turn():
+    timing = model.time_base([0], 700, 4, 2, changes=[(129, 1), (200, 4)])
+    assert starts(timing) == [0, 128, 128, 256, 384, 512, 640]
+    assert [segment.announced for segment in timing.segments] == [0, 128, 144, 256, 384, 512, 656]
+    assert timing.missed_marks == 2
+
+
 @pytest.fixture(scope="module")
 def template_len_results():
     return gen_template_len.build(2)[3]
@@ -329,6 +337,25 @@ def test_timed_write_before_pending_dump_is_refused():
     samples[0, 2] = 1
     with pytest.raises(model.TimingDependent):
         model.run([(0x0008, 1), (0x0004, 1)], samples, [(8 * 300, 0x0008, 2)])
+
+
+def wrapping_stream(slots):
+    samples = np.zeros((model.SLOT_SAMPLES * slots, 3), dtype=np.int64)
+    samples[0, 2] = 1
+    words = [(0x4000 + 0x800 * c + 4 * w, 0x5A5A) for c in range(model.CARRIERS) for w in range(16)]
+    return [(0x0008, 1)] + words + [(0x0004, 1)], samples
+
+
+def test_timed_write_discards_dump_of_unstarted_segment():
+    writes, samples = wrapping_stream(1200)
+    result = model.run(writes, samples, [(8 * 300, 0x0008, 2)], discard_unstarted=True)
+    assert {dump.integration for dump in result.dumps if dump.taken} == {2}
+
+
+def test_timed_write_after_last_sample_of_pending_dump_is_refused():
+    writes, samples = wrapping_stream(1200)
+    with pytest.raises(model.TimingDependent):
+        model.run(writes, samples, [(8 * 700, 0x0008, 2)], discard_unstarted=True)
 
 
 def test_only_template_len_writes_are_timed():
@@ -414,3 +441,12 @@ def test_template_len_files_are_current(tmp_path):
     assert written == committed
     for name in written:
         assert (gen_template_len.FOLDER / name).read_text() == (tmp_path / name).read_text(), name
+
+
+def test_queue_depth_files_are_current(tmp_path):
+    writes, samples, timed, result = gen_queue_depth.build()
+    written = sorted(gen_queue_depth.write_files(tmp_path, writes, samples, timed, result))
+    committed = sorted(path.name for path in gen_queue_depth.FOLDER.glob(f"{gen_queue_depth.NAME}*"))
+    assert written == committed
+    for name in written:
+        assert (gen_queue_depth.FOLDER / name).read_text() == (tmp_path / name).read_text(), name

@@ -247,26 +247,31 @@ class Timing:
     missed_marks: int
 
 
-def time_base(mark_slots, slot_count, template_len, integ_len, enabled=True, change=None):
+def time_base(mark_slots, slot_count, template_len, integ_len, enabled=True, change=None, changes=()):
     segments = []
     realignments = []
     missed = 0
     if not enabled:
         return Timing(segments, realignments, missed)
 
-    # a change (slot, length) holds for every decision from that slot on
+    # each change (slot, length) holds for every decision from that slot on
+    changes = sorted(list(changes) + ([change] if change is not None else []))
+
     def length(slot):
-        if change is not None and slot >= change[0]:
-            return change[1]
-        return template_len
+        value = template_len
+        for first_slot, new_length in changes:
+            if slot >= first_slot:
+                value = new_length
+        return value
 
     # first unmarked slot past the window, which may come at once where the
     # length is lowered below the position
     def wrap_slot(start):
-        slot = start + CHIPS * template_len + WINDOW
-        if change is None or slot < change[0]:
-            return slot
-        return max(change[0], start + CHIPS * change[1] + WINDOW)
+        edges = [start] + [first_slot for first_slot, _ in changes if first_slot > start] + [None]
+        for begin, end in zip(edges, edges[1:]):
+            slot = max(begin, start + CHIPS * length(begin) + WINDOW)
+            if end is None or slot < end:
+                return slot
 
     position = 0
     start = None
@@ -349,7 +354,7 @@ def time_base(mark_slots, slot_count, template_len, integ_len, enabled=True, cha
     return Timing(segments, realignments, missed)
 
 
-def invalidate(timing, openings, slot, sample):
+def invalidate(timing, openings, slot, sample, discard_unstarted=False):
     firsts = {}
     for segment in timing.segments:
         firsts.setdefault(segment.alignment, segment)
@@ -359,9 +364,16 @@ def invalidate(timing, openings, slot, sample):
             return openings[segment.start] + REALIGN_QUIET < sample
         return segment.announced < slot
 
+    # A segment cannot start before its last slot has closed, so a write that
+    # takes effect by the opening of that slot comes before the first word of
+    # the dump that the segment carries, and the magnitude unit discards it.
     earlier = [segment for segment in timing.segments if announced_before(segment)]
     for segment in earlier:
-        if segment.dump and slot < segment.start + RING_SLOTS:
+        if not segment.dump:
+            continue
+        if discard_unstarted and slot <= segment.last_sample:
+            segment.dump = False
+        elif slot < segment.start + RING_SLOTS:
             raise TimingDependent(
                 f"write at slot {slot} may come before the dump announced at slot {segment.announced}")
 
@@ -404,27 +416,27 @@ class Result:
         return [word for row in self.magnitude for word in row]
 
 
-def run(writes, samples, timed=()):
+def run(writes, samples, timed=(), discard_unstarted=False):
     registers = Registers()
     for address, data in writes:
         registers.write(address, data)
 
     samples = np.asarray(samples, dtype=np.int64).reshape(-1, 3)
     closes, mark_slots = slot_plan(samples[:, 2])
-    if len(timed) > 1 or any(address & 0xFFFC != TEMPLATE_LEN_ADDRESS for _, address, _ in timed):
-        raise ValueError("only one write, to TEMPLATE_LEN, can be timed")
+    if any(address & 0xFFFC != TEMPLATE_LEN_ADDRESS for _, address, _ in timed):
+        raise ValueError("only writes to TEMPLATE_LEN can be timed")
+    if list(timed) != sorted(timed):
+        raise ValueError("timed writes must come in sample order")
     openings = [0] + [int(close) + 1 for close in closes]
-    change = None
-    if timed:
-        sample, address, data = timed[0]
+    changes = []
+    for sample, address, data in timed:
         written = Registers()
         written.write(address, data)
-        slot = bisect.bisect_left(openings, sample)
-        change = (slot, written.template_len)
+        changes.append((bisect.bisect_left(openings, sample), written.template_len))
     timing = time_base(mark_slots, len(closes), registers.template_len,
-                       registers.integ_len, registers.enabled, change)
-    if timed:
-        invalidate(timing, openings, slot, sample)
+                       registers.integ_len, registers.enabled, changes=changes)
+    for (sample, address, data), (slot, _) in zip(timed, changes):
+        invalidate(timing, openings, slot, sample, discard_unstarted)
         registers.write(address, data)
 
     decimated = []

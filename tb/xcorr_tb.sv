@@ -1377,6 +1377,7 @@ module xcorr_tb;
   `include "xcorr_tb_axi.svh"
   `include "xcorr_tb_reset.svh"
   `include "xcorr_tb_template_len.svh"
+  `include "xcorr_tb_queue_depth.svh"
 
   // memory test, then normal traffic
   task automatic run_mbist();
@@ -1501,6 +1502,7 @@ module xcorr_tb;
       "mark_reset": run_mark_reset();
       "segment_wait": run_segment_wait();
       "template_len": run_template_len();
+      "queue_depth": run_queue_depth();
       default: fail($sformatf("unknown test %0s", name));
     endcase
   endtask
