@@ -258,13 +258,34 @@ Segment descriptors (partition)
 
 Each segment is announced by a descriptor (``dop_`` ports): its start slot
 ``a mod 512``, template segment index, integration segment index, first and dump
-flags and four phasors. The partition queues up to four descriptors and takes
+flags and four phasors. The partition queues up to eight descriptors and takes
 them in order. Pushing into a full queue drops the descriptor and pulses
 ``sts_overflow``. A descriptor whose integration segment index is neither 0 with
 the first flag set nor one more than the previous one pulses ``sts_order``; it
 is still processed. ``realign`` empties the queue, stops the segment being
 correlated and any dump in progress, and the partition is ready for a new
 descriptor within 32 cycles.
+
+Eight is the most that legal marks and writes leave waiting while a sample is
+offered in every cycle. A descriptor waits from its announcement until the
+segment before it ends, and the ring guard keeps the top's slot count within
+511 slots of the start of the segment being correlated, so every waiting
+descriptor was announced in those 511 slots. Within one template, boundaries
+are 128 slots apart. A template start that a mark gives is at least 112 slots
+after the previous template's start (``T - 16``), and a wrap is announced at
+least 144 slots after it. A write that lowers ``TEMPLATE_LEN`` just after a
+boundary adds one announcement 1 to 16 slots after that boundary (a rejoin, or
+a wrap at ``T + 16`` with start ``T``), so such a pair costs at least 129 slots
+of template. The densest sequence after a correlated boundary is its own pair
+partner one slot later, an early rejoin 112 slots after that, and three pairs
+of 129 slots, announced at slots 1, 113, 241, 242, 370, 371, 499 and 500 from
+the correlated start: eight descriptors. With ``INTEG_LEN`` at least 2 at most
+every second of them opens an integration, so the magnitude unit's queue of
+four pending dumps suffices. A lowering write that puts ``T + 16`` in the past
+is outside this count. The wrap that it gives starts before the boundary just
+announced (Time base), and while a sample is offered in every cycle the ring
+guard, which counts from the segment being correlated, does not hold that
+start.
 
 Time base (top)
 ---------------

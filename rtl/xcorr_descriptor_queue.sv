@@ -13,21 +13,23 @@ module xcorr_descriptor_queue #(
   output logic             overflow
 );
 
-  localparam int DEPTH = 4;
+  // legal marks and writes leave at most eight descriptors waiting
+  localparam int DEPTH = 8;
+  localparam int INDEX = $clog2(DEPTH);
 
-  logic [1:0]       head;
-  logic [1:0]       tail;
-  logic [2:0]       count;
+  logic [INDEX-1:0] head;
+  logic [INDEX-1:0] tail;
+  logic [INDEX:0]   count;
   logic             popped;
   logic             accepted;
-  logic [1:0]       write_slot;
+  logic [INDEX-1:0] write_slot;
   logic [WIDTH-1:0] entry [DEPTH];
 
   // a flush empties the queue before a push in the same cycle
-  assign popped = pop && count != 3'd0 && !flush;
-  assign accepted = push && (flush || popped || count != 3'(DEPTH));
+  assign popped = pop && count != '0 && !flush;
+  assign accepted = push && (flush || popped || count != (INDEX+1)'(DEPTH));
   assign overflow = push && !accepted;
-  assign write_slot = flush ? 2'd0 : tail;
+  assign write_slot = flush ? '0 : tail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,16 +38,16 @@ module xcorr_descriptor_queue #(
       count <= '0;
     end else if (flush) begin
       head <= '0;
-      tail <= accepted ? 2'd1 : 2'd0;
-      count <= accepted ? 3'd1 : 3'd0;
+      tail <= INDEX'(accepted);
+      count <= (INDEX+1)'(accepted);
     end else begin
       if (popped) begin
-        head <= head + 2'd1;
+        head <= head + 1'b1;
       end
       if (accepted) begin
-        tail <= tail + 2'd1;
+        tail <= tail + 1'b1;
       end
-      count <= count + 3'(accepted) - 3'(popped);
+      count <= count + (INDEX+1)'(accepted) - (INDEX+1)'(popped);
     end
   end
 
@@ -56,7 +58,7 @@ module xcorr_descriptor_queue #(
 
     xcorr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (accepted && write_slot == 2'(slot)),
+      .enable      (accepted && write_slot == INDEX'(slot)),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
     );
@@ -68,7 +70,7 @@ module xcorr_descriptor_queue #(
     assign entry[slot] = value;
   end
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = count != '0;
   assign head_data = entry[head];
 
 endmodule
