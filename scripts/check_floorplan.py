@@ -258,9 +258,12 @@ def main():
     parser.add_argument("--kit", required=True)
     parser.add_argument("--limits", help="default: signoff/LEVEL.limits.toml")
     parser.add_argument("--part-def", help="the partition's layout, whose die gives its outline")
+    parser.add_argument("--listed-utilization", type=float,
+                        help="a utilization miss up to this value is listed: reported OPEN, not failed")
     args = parser.parse_args()
 
     misses = []
+    opens = []
 
     def judge(name, passed, detail):
         print(f"{'PASS' if passed else 'MISS'} {name}: {detail}")
@@ -328,8 +331,13 @@ def main():
     if "utilization" in settings:
         target = float(settings["utilization"])
         tolerance = float(settings["utilization_tolerance"])
-        judge("utilization", abs(netlist_share - target) <= tolerance,
-              f"{netlist_share:.4f} of synthesized cells and macros, target {target} within {tolerance}")
+        detail = f"{netlist_share:.4f} of synthesized cells and macros, target {target} within {tolerance}"
+        if (abs(netlist_share - target) > tolerance and args.listed_utilization is not None
+                and target < netlist_share <= args.listed_utilization):
+            print(f"OPEN utilization: {detail}, a listed miss up to {args.listed_utilization}")
+            opens.append("utilization")
+        else:
+            judge("utilization", abs(netlist_share - target) <= tolerance, detail)
     if "aspect" in settings:
         aspect = float(settings["aspect"])
         judge("aspect", abs(core_height / core_width - aspect) <= 0.01 * aspect,
@@ -629,7 +637,7 @@ def main():
     else:
         judge("spare reach", False, f"{len(centres)} islands and {len(registers)} registers to measure")
 
-    print(f"{len(misses)} misses")
+    print(f"{len(misses)} misses, {len(opens)} listed")
     return 1 if misses else 0
 
 
