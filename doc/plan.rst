@@ -658,6 +658,11 @@ tried whose global route overflowed no more than at 540.54 um. The die is
 4,692.48 x 2,275.56 um (10,678,020 um2, against 11,604,394 um2 in release
 1.1).
 
+The outlines stay frozen when the RTL changes after the freeze. The repairs of
+release 1.4, the eight-entry descriptor queue above all, take the partition's
+synthesized netlist to 54.8% of its outline, a miss against the 52% of the
+freeze that the floorplan check lists.
+
 Spare cells
 -----------
 
