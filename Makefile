@@ -243,9 +243,11 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(2) \
 
 # The repairs of release 1.4, the eight-entry descriptor queue above all, take
 # the synthesized netlist to 0.548 of the outline frozen at 0.52, which the
-# die-area goal holds, so that miss is listed up to 0.55 (README, Status).
+# die-area goal holds, so that miss is listed up to 0.55 (README, Status), here
+# and in the own check of the targets.
+PART_LISTED_UTILIZATION := 0.55
 check-floorplan: $(PART)/4_place.def
-	$(call check_floorplan,xcorr_part,$<) --listed-utilization 0.55
+	$(call check_floorplan,xcorr_part,$<) --listed-utilization $(PART_LISTED_UTILIZATION)
 
 check-floorplan-top: $(TOP)/4_place.def
 	$(PART_VIEWS) $(call check_floorplan,xcorr_top,$<)

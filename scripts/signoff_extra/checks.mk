@@ -88,6 +88,7 @@ flat-timing-fault:
 targets: restart-latency
 	mkdir -p $(CHECKS)/targets
 	status=0; $(PYTHON) $(EXTRA)/targets.py --inputs $(CHECK_INPUTS) --tech-lef $(TECH_LEF) \
+	  --listed-utilization $(PART_LISTED_UTILIZATION) \
 	  > $(CHECKS)/targets/check.log 2>&1 || status=$$?; cat $(CHECKS)/targets/check.log; exit $$status
 
 # the latency at each partition's restart pin, on the RTL, where the
@@ -127,6 +128,7 @@ targets-fault: restart-latency-fault
 	    $(CHECKS)/targets-fault/strap.def > $(CHECKS)/targets-fault/top.def
 	rm $(CHECKS)/targets-fault/strap.def
 	! $(PYTHON) $(EXTRA)/targets.py --inputs $(CHECK_INPUTS) --tech-lef $(TECH_LEF) \
+	  --listed-utilization $(PART_LISTED_UTILIZATION) \
 	  --top-def $(CHECKS)/targets-fault/top.def > $(CHECKS)/targets-fault/check.log 2>&1
 	grep -E '^ *MISS' $(CHECKS)/targets-fault/check.log
 	grep -q '^MISS xcorr_top TopMetal2 spacing: [1-9]' $(CHECKS)/targets-fault/check.log

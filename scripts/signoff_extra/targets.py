@@ -35,12 +35,14 @@ def layout(level, inputs, build):
     raise Missing(f"no layout of {level}: {' or '.join(str(Path(build, level, name)) for name in names)} not built")
 
 
-def floorplan(level, def_path, environment, part_def=None, echo=True):
+def floorplan(level, def_path, environment, part_def=None, echo=True, listed=None):
     """The floorplan check with its figures picked out."""
     command = [sys.executable, "scripts/check_floorplan.py", "--level", level, "--def", str(def_path),
                "--settings", f"flow/{level}.tcl", "--kit", "flow/kit.tcl"]
     if part_def:
         command += ["--part-def", str(part_def)]
+    if listed is not None:
+        command += ["--listed-utilization", str(listed)]
     result = subprocess.run(command, capture_output=True, text=True, env=environment)
     text = result.stdout + result.stderr
     if echo:
@@ -234,6 +236,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--top-def", help="a top layout in place of the chosen one")
+    parser.add_argument("--listed-utilization", type=float,
+                        help="passed to the partition's floorplan check: a utilization miss listed up to this value")
     args = parser.parse_args()
 
     misses = []
@@ -261,7 +265,8 @@ def main():
             continue
 
         # floorplan, taps, layers and chains
-        status, found = floorplan(level, def_path, environment, part_def if level == "xcorr_top" else None)
+        status, found = floorplan(level, def_path, environment, part_def if level == "xcorr_top" else None,
+                                  listed=args.listed_utilization if level == "xcorr_part" else None)
         if status != 0:
             misses.append(f"{level} floorplan")
         if level == "xcorr_part":
