@@ -17,7 +17,8 @@ HANDOFF_DROP_CORNER := slow_1p08V_125C
 
 .PHONY: views-partition-arcs views-attempts
 .PHONY: handoff views-top view-reports check-views check-views-fault sdc-reports check-sdc check-sdc-fault \
-  check-sdc-held-fault
+  check-sdc-held-fault \
+  spef-connected spef-connected-fault
 
 # the top's views, one session a corner, each on the partition's view of its corner
 TOP_LEF := $(TOP)/xcorr_top.lef
@@ -161,6 +162,25 @@ check-sdc-held-fault: $(TOP)/final_mbist.sdc $(TOP)/report.done
 	cat $(SDC_CHECK)/held-fault/verdict.log
 	grep -qx 'Error: check_sdc: mbist_en is not timed in mbist' $(SDC_CHECK)/held-fault/check.log
 	test $$(grep -c '^Error: check_sdc:' $(SDC_CHECK)/held-fault/check.log) -eq 1
+
+# The resistor network of every net of the corner parasitics must join all of
+# its connections. It stands in for sign-off's parasitics check of the top,
+# which reports one net open that the layout connects (signoff/pending).
+SPEF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),build/$(level)/final_$(corner).spef))
+spef-connected: $(PART)/report.done $(TOP)/report.done
+	$(PYTHON) scripts/spef_connected.py $(SPEF_FILES)
+
+# one resistor of the first net with three or more taken out of a copy
+spef-connected-fault: $(TOP)/report.done
+	rm -rf build/checks/spef-fault && mkdir -p build/checks/spef-fault
+	awk 'BEGIN { done = 0 } /^\*D_NET/ { net = $$2; pins = 0 } /^\*[IP] / { pins++ } \
+	  /^\*RES/ { res = 1; print; next } /^\*END/ { res = 0 } \
+	  { if (res && pins >= 3 && !done && $$1 == 1) { done = 1; print net > "build/checks/spef-fault/net"; next } print }' \
+	  build/xcorr_top/final_slow_1p08V_125C.spef > build/checks/spef-fault/cut.spef
+	test -s build/checks/spef-fault/net
+	! $(PYTHON) scripts/spef_connected.py build/checks/spef-fault/cut.spef > build/checks/spef-fault/check.log
+	cat build/checks/spef-fault/check.log
+	test $$(grep -c '^MISS' build/checks/spef-fault/check.log) -eq 1
 
 # Hand-off of both levels, with the final reports of sign-off, of the own
 # supply checks and of the view and constraint checks. A report that is
