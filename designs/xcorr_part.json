@@ -67,7 +67,7 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=tag",
+      "+test=tag,ring_wrap",
       "+test=marks,template_len",
       "+test=longint,decimator_range",
       "+test=backpressure",

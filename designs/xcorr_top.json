@@ -73,7 +73,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=tag",
+      "+test=tag,ring_wrap",
       "+test=marks,template_len",
       "+test=longint,decimator_range",
       "+test=backpressure",

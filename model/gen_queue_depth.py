@@ -105,7 +105,7 @@ def taken_dumps(result):
     return [taken[index:index + model.CARRIERS] for index in range(0, len(taken), model.CARRIERS)]
 
 
-def write_files(directory, writes, samples, timed, result):
+def write_files(directory, writes, samples, timed, result, name=NAME):
     directory.mkdir(parents=True, exist_ok=True)
     groups = taken_dumps(result)
     ends = []
@@ -114,15 +114,15 @@ def write_files(directory, writes, samples, timed, result):
                  if model.report_fields(word)["integration"] == group[0].integration]
         ends.append(len(words) + (ends[-1] if ends else 0))
     files = {
-        f"{NAME}.cfg": [model.encode_write(address, data) for address, data in writes],
-        f"{NAME}.smp": [model.encode_sample(int(i), int(q), int(mark)) for i, q, mark in samples],
-        f"{NAME}.exp": [model.encode_report(word) for word in result.reports],
-        f"{NAME}.mag": [model.encode_magnitude(word) for word in checked(result.window())],
-        f"{NAME}.timed": [f"{sample:04x}{address:04x}{data:08x}" for sample, address, data in timed],
-        f"{NAME}.dumps": [f"{end:04x}" for end in ends[:-1]],
+        f"{name}.cfg": [model.encode_write(address, data) for address, data in writes],
+        f"{name}.smp": [model.encode_sample(int(i), int(q), int(mark)) for i, q, mark in samples],
+        f"{name}.exp": [model.encode_report(word) for word in result.reports],
+        f"{name}.mag": [model.encode_magnitude(word) for word in checked(result.window())],
+        f"{name}.timed": [f"{sample:04x}{address:04x}{data:08x}" for sample, address, data in timed],
+        f"{name}.dumps": [f"{end:04x}" for end in ends[:-1]],
     }
     for number, group in enumerate(groups[:-1]):
-        files[f"{NAME}_dump{number}.mag"] = [model.encode_magnitude(word) for word in checked(dump_window(group))]
+        files[f"{name}_dump{number}.mag"] = [model.encode_magnitude(word) for word in checked(dump_window(group))]
     for file_name, lines in files.items():
         (directory / file_name).write_text("".join(line + "\n" for line in lines))
     return list(files)

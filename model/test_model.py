@@ -5,6 +5,7 @@ import pytest
 
 import gen_cases
 import gen_queue_depth
+import gen_ring_wrap
 import gen_template_len
 import xcorr_model as model
 
@@ -313,6 +314,14 @@ def test_length_lowered_below_position_wraps_at_once():
     assert timing.missed_marks == 3
 
 
+def test_length_lowered_after_boundary_wraps_before_it():
+    timing = model.time_base([0], 890, 4, 2, change=(385, 1))
+    assert starts(timing) == [0, 128, 256, 384, 369, 497, 625, 753]
+    assert [segment.announced for segment in timing.segments][4:] == [385, 513, 641, 769]
+    assert [segment.integration for segment in timing.segments] == [0, 0, 1, 1, 2, 2, 3, 3]
+    assert timing.missed_marks == 4
+
+
 def test_length_changes_apply_in_turn():
     timing = model.time_base([0], 700, 4, 2, changes=[(129, 1), (200, 4)])
     assert starts(timing) == [0, 128, 128, 256, 384, 512, 640]
@@ -450,3 +459,15 @@ def test_queue_depth_files_are_current(tmp_path):
     assert written == committed
     for name in written:
         assert (gen_queue_depth.FOLDER / name).read_text() == (tmp_path / name).read_text(), name
+
+
+def test_ring_wrap_files_are_current(tmp_path):
+    written = []
+    for variant in range(gen_ring_wrap.VARIANTS):
+        writes, samples, timed, result = gen_ring_wrap.build(variant)
+        written += gen_queue_depth.write_files(tmp_path, writes, samples, timed, result,
+                                               gen_ring_wrap.variant_name(variant))
+    committed = sorted(path.name for path in gen_ring_wrap.FOLDER.glob(f"{gen_ring_wrap.NAME}*"))
+    assert sorted(written) == committed
+    for name in written:
+        assert (gen_ring_wrap.FOLDER / name).read_text() == (tmp_path / name).read_text(), name

@@ -325,10 +325,11 @@ module xcorr_tb;
       template_end = slot + 128 * template_length;
       announce(slot);
     end else if (aligned) begin
-      if (slot == template_end + 16) begin
+      // a write that lowers TEMPLATE_LEN can leave T + 16 behind the slot
+      if (slot >= template_end + 16) begin
         missed_count++;
-        template_start = template_end;
-        template_end = template_end + 128 * template_length;
+        template_start = slot - 16;
+        template_end = template_start + 128 * template_length;
         announce(template_start);
       end else if (slot > template_start && slot < template_end && (slot - template_start) % 128 == 0) begin
         announce(slot);
@@ -1378,6 +1379,7 @@ module xcorr_tb;
   `include "xcorr_tb_reset.svh"
   `include "xcorr_tb_template_len.svh"
   `include "xcorr_tb_queue_depth.svh"
+  `include "xcorr_tb_ring_wrap.svh"
 
   // memory test, then normal traffic
   task automatic run_mbist();
@@ -1503,6 +1505,7 @@ module xcorr_tb;
       "segment_wait": run_segment_wait();
       "template_len": run_template_len();
       "queue_depth": run_queue_depth();
+      "ring_wrap": run_ring_wrap();
       default: fail($sformatf("unknown test %0s", name));
     endcase
   endtask
