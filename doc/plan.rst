@@ -141,9 +141,11 @@ Sample ring (partition, 512x32)
 Decimated sample *k* is written once to ring address ``k mod 512`` as
 ``{I[15:0], Q[15:0]}``. Segment *s* starting at slot ``a`` needs samples
 ``a`` to ``a + 382``. The partition lowers ``smp_ready`` while the distance
-from the oldest start still needed (the segment being correlated, else the head
-of the descriptor queue) to the next write is 504 or more, which leaves eight
-slots (64 ingress samples) for samples already in flight.
+from the oldest start still needed (the segment being correlated and every
+descriptor in the queue) to the next write is 504 or more, which leaves eight
+slots (64 ingress samples) for samples already in flight. Every queued start is
+compared, because a wrap starts 16 slots before its announcement and so can
+start before the segment ahead of it.
 
 Lag lanes (partition)
 ---------------------
@@ -268,24 +270,27 @@ descriptor within 32 cycles.
 
 Eight is the most that legal marks and writes leave waiting while a sample is
 offered in every cycle. A descriptor waits from its announcement until the
-segment before it ends, and the ring guard keeps the top's slot count within
-511 slots of the start of the segment being correlated, so every waiting
-descriptor was announced in those 511 slots. Within one template, boundaries
-are 128 slots apart. A template start that a mark gives is at least 112 slots
-after the previous template's start (``T - 16``), and a wrap is announced at
-least 144 slots after it. A write that lowers ``TEMPLATE_LEN`` just after a
-boundary adds one announcement 1 to 16 slots after that boundary (a rejoin, or
-a wrap at ``T + 16`` with start ``T``), so such a pair costs at least 129 slots
-of template. The densest sequence after a correlated boundary is its own pair
-partner one slot later, an early rejoin 112 slots after that, and three pairs
-of 129 slots, announced at slots 1, 113, 241, 242, 370, 371, 499 and 500 from
-the correlated start: eight descriptors. With ``INTEG_LEN`` at least 2 at most
-every second of them opens an integration, so the magnitude unit's queue of
-four pending dumps suffices. A lowering write that puts ``T + 16`` in the past
-is outside this count. The wrap that it gives starts before the boundary just
-announced (Time base), and while a sample is offered in every cycle the ring
-guard, which counts from the segment being correlated, does not hold that
-start.
+segment before it ends. Every start lies 0 to 16 slots before its announcement,
+and the ring guard keeps the top's slot count within 511 slots of the oldest
+start still needed, so every waiting descriptor was announced within 511 slots
+of the start of the segment being correlated, or of an earlier wrap start.
+Within one template, boundaries are 128 slots apart. A template start that a
+mark gives is at least 112 slots after the previous template's start
+(``T - 16``), and a wrap at ``T + 16`` is announced at least 144 slots after it.
+A write that lowers ``TEMPLATE_LEN`` just after a boundary adds one announcement
+1 to 16 slots after that boundary (a rejoin, or a wrap at ``T + 16`` with start
+``T``), so such a pair costs at least 129 slots of template. A write that puts
+``T + 16`` in the past needs a template at least 145 slots old, and its wrap is
+announced at the next slot with a start 15 slots before the write. The model's
+enumeration of these rules (``model/descriptor_bound.py``) finds eight as the
+most. One densest sequence follows a correlated boundary with its own pair
+partner one slot later, an early rejoin 112 slots after that and three pairs of
+129 slots, announced at slots 1, 113, 241, 242, 370, 371, 499 and 500 from the
+correlated start. Another follows it with a wrap past ``T + 16`` at slot 1
+(start -15), an early rejoin at 97 and three pairs up to slot 484, within the
+496 slots that the wrap's start leaves. A window of 520 slots would admit nine.
+With ``INTEG_LEN`` at least 2 at most every second of them opens an
+integration, so the magnitude unit's queue of four pending dumps suffices.
 
 Time base (top)
 ---------------
@@ -658,10 +663,11 @@ tried whose global route overflowed no more than at 540.54 um. The die is
 4,692.48 x 2,275.56 um (10,678,020 um2, against 11,604,394 um2 in release
 1.1).
 
-The outlines stay frozen when the RTL changes after the freeze. The repairs of
-release 1.4, the eight-entry descriptor queue above all, take the partition's
-synthesized netlist to 54.8% of its outline, a miss against the 52% of the
-freeze that the floorplan check lists.
+The outlines stay frozen when the RTL changes after the freeze. The repairs
+since release 1.3.1, the eight-entry descriptor queue and the guard of every
+queued start above all, take the partition's synthesized netlist to 55.0% of
+its outline, a miss against the 52% of the freeze that the floorplan check
+lists.
 
 Spare cells
 -----------

@@ -1,8 +1,10 @@
+import re
 from pathlib import Path
 
 import numpy as np
 import pytest
 
+import descriptor_bound
 import gen_cases
 import gen_queue_depth
 import gen_ring_wrap
@@ -471,3 +473,15 @@ def test_ring_wrap_files_are_current(tmp_path):
     assert sorted(written) == committed
     for name in written:
         assert (gen_ring_wrap.FOLDER / name).read_text() == (tmp_path / name).read_text(), name
+
+
+# descriptor queue depth
+def test_queue_holds_densest_announcements():
+    rtl = Path(__file__).resolve().parent.parent / "rtl" / "xcorr_correlator.sv"
+    depth = int(re.search(r"localparam int QUEUE_DEPTH = (\d+);", rtl.read_text()).group(1))
+    assert descriptor_bound.bound(511) == 8
+    assert descriptor_bound.bound(511) <= depth
+
+
+def test_descriptor_bound_grows_with_window():
+    assert descriptor_bound.bound(520) == 9

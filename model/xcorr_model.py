@@ -16,7 +16,7 @@ SEGMENT_SPAN = CHIPS + LAGS - 1
 WINDOW = 16
 TEMPLATE_WORDS = 512
 PEAKS = 8
-QUEUE_DEPTH = 4
+QUEUE_DEPTH = 8
 MAGNITUDE_MAX = 2**30 - 1
 
 # A segment whose last sample closed 121 or more slots before a realigning

@@ -64,6 +64,8 @@ module xcorr_correlator #(
   localparam int LAST_READ = LANES + 126;
   localparam int LAST_SAMPLE = 382;
   localparam int GUARD = 504;
+  // legal marks and writes leave at most eight descriptors waiting
+  localparam int QUEUE_DEPTH = 8;
   localparam int DESCRIPTOR_BITS = 146;
 
   // mark
@@ -186,6 +188,8 @@ module xcorr_correlator #(
   logic                       head_valid;
   logic [DESCRIPTOR_BITS-1:0] head_data;
   logic                       queue_overflow;
+  logic [QUEUE_DEPTH-1:0]     entry_valid;
+  logic [9:0]                 entry_slot [QUEUE_DEPTH];
   logic                       segment_start;
   logic [14:0]                last_iseg;
   logic                       have_last_iseg;
@@ -195,18 +199,22 @@ module xcorr_correlator #(
   assign start_slot = written + {start_offset[8], start_offset};
 
   xcorr_descriptor_queue #(
-    .WIDTH (DESCRIPTOR_BITS)
+    .WIDTH (DESCRIPTOR_BITS),
+    .KEY   (10),
+    .DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .flush      (realign),
-    .push       (dop_valid),
-    .push_data  ({start_slot, dop_tseg, dop_first, dop_dump, dop_phasor}),
-    .pop        (segment_start),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .overflow   (queue_overflow)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .flush       (realign),
+    .push        (dop_valid),
+    .push_data   ({start_slot, dop_tseg, dop_first, dop_dump, dop_phasor}),
+    .pop         (segment_start),
+    .head_valid  (head_valid),
+    .head_data   (head_data),
+    .entry_valid (entry_valid),
+    .entry_key   (entry_slot),
+    .overflow    (queue_overflow)
   );
 
   assign order_ok = dop_first && dop_iseg == '0 || have_last_iseg && dop_iseg == last_iseg + 15'd1;
@@ -271,15 +279,27 @@ module xcorr_correlator #(
   end
 
   // ring guard
-  logic [9:0] oldest_distance;
+  // A wrap starts 16 slots before its announcement, so a waiting segment can
+  // start before the one being correlated. Every queued start is guarded.
+  logic [9:0]             segment_distance;
+  logic                   segment_late;
+  logic [QUEUE_DEPTH-1:0] entry_late;
 
-  assign oldest_distance = written - (segment_busy ? segment_slot : head_slot);
+  assign segment_distance = written - segment_slot;
+  assign segment_late = segment_busy && !segment_distance[9] && segment_distance >= 10'(GUARD);
+
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_guard
+    logic [9:0] distance;
+
+    assign distance = written - entry_slot[index];
+    assign entry_late[index] = entry_valid[index] && !distance[9] && distance >= 10'(GUARD);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_room <= 1'b0;
     end else begin
-      smp_room <= !((segment_busy || head_valid) && !oldest_distance[9] && oldest_distance >= 10'(GUARD));
+      smp_room <= !(segment_late || |entry_late);
     end
   end
 

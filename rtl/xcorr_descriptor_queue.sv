@@ -1,5 +1,7 @@
 module xcorr_descriptor_queue #(
-  parameter int WIDTH = 146
+  parameter int WIDTH = 146,
+  parameter int KEY = 10,
+  parameter int DEPTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,11 +12,11 @@ module xcorr_descriptor_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic [DEPTH-1:0] entry_valid,
+  output logic [KEY-1:0]   entry_key [DEPTH],
   output logic             overflow
 );
 
-  // legal marks and writes leave at most eight descriptors waiting
-  localparam int DEPTH = 8;
   localparam int INDEX = $clog2(DEPTH);
 
   logic [INDEX-1:0] head;
@@ -68,6 +70,8 @@ module xcorr_descriptor_queue #(
     end
 
     assign entry[slot] = value;
+    assign entry_key[slot] = value[WIDTH-1 -: KEY];
+    assign entry_valid[slot] = {1'b0, INDEX'(INDEX'(slot) - head)} < count;
   end
 
   assign head_valid = count != '0;
