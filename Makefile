@@ -241,11 +241,11 @@ equivalence-part: $(PART)/4_place.v
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --level $(1) --def $(2) \
   --settings flow/$(1).tcl --kit flow/kit.tcl
 
-# The repairs of release 1.4, the eight-entry descriptor queue above all, take
-# the synthesized netlist to 0.548 of the outline frozen at 0.52, which the
-# die-area goal holds, so that miss is listed up to 0.55 (README, Status), here
-# and in the own check of the targets.
-PART_LISTED_UTILIZATION := 0.55
+# The repairs since release 1.3.1, the eight-entry descriptor queue and the
+# guard of every queued start above all, take the synthesized netlist to 0.550
+# of the outline frozen at 0.52, which the die-area goal holds, so that miss is
+# listed up to 0.555 (README, Status), here and in the own check of the targets.
+PART_LISTED_UTILIZATION := 0.555
 check-floorplan: $(PART)/4_place.def
 	$(call check_floorplan,xcorr_part,$<) --listed-utilization $(PART_LISTED_UTILIZATION)
 
