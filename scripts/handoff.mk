@@ -163,9 +163,8 @@ check-sdc-held-fault: $(TOP)/final_mbist.sdc $(TOP)/report.done
 	grep -qx 'Error: check_sdc: mbist_en is not timed in mbist' $(SDC_CHECK)/held-fault/check.log
 	test $$(grep -c '^Error: check_sdc:' $(SDC_CHECK)/held-fault/check.log) -eq 1
 
-# The resistor network of every net of the corner parasitics must join all of
-# its connections. It stands in for sign-off's parasitics check of the top,
-# which reports one net open that the layout connects (signoff/pending).
+# the resistor network of every net of the hand-off parasitics joins all of its
+# connections
 SPEF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),build/$(level)/final_$(corner).spef))
 spef-connected: $(PART)/report.done $(TOP)/report.done
 	$(PYTHON) scripts/spef_connected.py $(SPEF_FILES)
