@@ -2,18 +2,18 @@ name,figure,value
 xcorr_part,bench_ingress_msps,32.003
 xcorr_part,bench_stream_end_ns,240863
 xcorr_part,bench_stream_start_ns,111621
-xcorr_part,cell_area_um2,571249
+xcorr_part,cell_area_um2,626307
 xcorr_part,core_area_um2,1.79224e+06
 xcorr_part,die_area_um2,1.85054e+06
 xcorr_part,excepted_endpoints,0
 xcorr_part,exceptions,1
-xcorr_part,hold_slack_ns,0.096497
+xcorr_part,hold_slack_ns,0.080841
 xcorr_part,period_ns,8.51
-xcorr_part,power_mw,20.4524
-xcorr_part,setup_slack_ns,0.878151
-xcorr_part,synth_cells,22411
-xcorr_part,timed_endpoints,48540
-xcorr_part,wire_length_um,1.70585e+06
+xcorr_part,power_mw,21.0338
+xcorr_part,setup_slack_ns,0.988408
+xcorr_part,synth_cells,23887
+xcorr_part,timed_endpoints,53272
+xcorr_part,wire_length_um,1.827e+06
 xcorr_top,bench_ingress_msps,32.003
 xcorr_top,bench_stream_end_ns,240863
 xcorr_top,bench_stream_start_ns,111621
