@@ -15,9 +15,10 @@ The tables of figures in this document are generated from the final build by
 parasitics of both levels, the sign-off reports and the results of the
 project's own checks. The first line of ``doc/integration_figures.rst`` names
 the build. The generator stops without writing where an input is missing or
-belongs to another layout. The figures here are those of release 1.3.1,
-commit ``bb77487``, made with ``make integration-figures RELEASE=1`` in the checkout
-of the release run.
+belongs to another layout. The figures here are those of release 1.5,
+commit ``63bcca2``, made with ``make integration-figures`` from the whole runs
+in the checkout of the release run, because the top's ``signoff run
+--release`` did not pass. The top is not signed off at that release.
 
 Status
 ======
@@ -98,11 +99,11 @@ every register, where ``func`` bounds only its wire into the synchronizer. The
 ``capture`` model therefore carries setup (recovery) and hold (removal) arcs
 on ``rst_n``, and the chip times its scan capture with it. ``make
 check-views`` compares it with the layout in ``capture`` as well. In release
-1.3.1 every view lies within 6.5 ps of the layout at the slow corner and
-4.3 ps at the fast, the ``capture`` model included, the top's arcs whose
-worst path meets a partition pin within 3.7 ps, and the ``rst_n`` recovery
-arc, whose worst path now ends at ``u_part1/rst_n``, within 1.5 ps (release
-1.2.1: 8.6 ps, 4.2 ps, and 1.5 ps at ``u_part3/rst_n``). On
+1.5 every view lies within 9.5 ps of the layout at the slow corner and
+4.4 ps at the fast, the ``capture`` model included, the top's arcs whose
+worst path meets a partition pin within 7.4 ps, and the ``rst_n`` recovery
+arc, whose worst path ends at ``u_part3/rst_n``, within 0.4 ps (release
+1.3.1: 6.5 ps, 4.3 ps, 3.7 ps, and 1.5 ps at ``u_part1/rst_n``). On
 release 1.2's layout the same arc came out 57.0 ps pessimistic, over the
 check's tolerance of 25 ps, because the timing-model writer counted the early
 clock derate a second time on the clock arrival at ``u_part0``'s clock pin

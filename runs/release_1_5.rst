@@ -72,18 +72,20 @@ cores' load on 15, and that cost the top's release run two checks (below).
    * - partition, whole run
      - SIGNOFF PASS, 29 checks
    * - partition, ``signoff run --release``
-     - SIGNOFF PASS, 30 checks; mutants 26 of 30 (86.7%) and 16 of 20
-   * - top, whole run
-     - 26 checks passed, ``lvs`` and ``drc`` among them; ``gatesim`` fails
-       ``axi`` at initial state seed 3; mutants still running when this
-       record was written
+     - SIGNOFF PASS, 30 checks; mutants 26 of 30 (86.7%) and 16 of 20   * - top, whole run
+     - SIGNOFF FAIL, 28 checks passed (``lvs`` and ``drc`` among them);
+       failed: ``gatesim`` (``axi`` at initial state seed 3); open:
+       ``mutants`` (25 of 30, the row in ``signoff/pending``)
    * - top, ``signoff run --release``
      - ``gatesim`` fails the same way; ``lvs`` ended in error because the
        partition's own run was not yet signed off when it looked, and
        ``drc`` because its checker was killed by the system while memory was
-       short; the rest that had run passed
-   * - own checks (``make extra-checks``)
-     - not reached before this record
+       short; the rest that had run passed   * - own checks (``make extra-checks``)
+     - PASS: flat setup +0.727 ns and hold +0.056 ns in all four modes; EM
+       9.3% (partition), 22.3% (top), 23.5% (flat); March C- on all 18
+       macros in 5,144 cycles; 8 of 8 chains shift (3,872 to 3,877 flops);
+       restart latency 4 cycles in every partition; utilization 0.5500
+       listed
    * - ``make check-views``, ``make check-sdc``, ``make views-partition-arcs``
      - PASS (5 of 5, largest 9.5 ps slow and 4.4 ps fast against 25 ps),
        PASS (no untimed port), exit 0 (largest 7.4 ps)
@@ -138,9 +140,9 @@ term stuck at 1), 95 (``pass_ready`` stuck at 1 in ``buffer_free``), 96
 (``bist_ren_q`` stuck at 0) and 107 (``have_last_iseg``). They pass the bar
 and are not yet analysed in the testbench notes.
 
-Not run at this release: the own checks of ``make extra-checks`` (flat
-timing, targets, restart latency, EM of the levels, MBIST and scan on the
-final netlists), the integration figures and the skew of all registers,
-``make handoff`` as one target, the merged DRC, and the fault targets that
-came after ``scan-shift-fault`` in the list when this record was written.
+``make signoff`` ended at 20:22 UTC with exit 2, on the top's verdict.
+Not run at this release: ``make handoff`` as one target, the merged DRC, the
+kit's extra rules to the end, and the fault targets after
+``scan-shift-fault`` in the list (``flat-timing-fault`` was stopped to free
+the machine for the CI run).
 A CI run of ``63bcca2`` in a clean clone passed 14 of 14 steps in 32 minutes.

@@ -17,16 +17,16 @@ xcorr_part,wire_length_um,1.827e+06
 xcorr_top,bench_ingress_msps,32.003
 xcorr_top,bench_stream_end_ns,240863
 xcorr_top,bench_stream_start_ns,111621
-xcorr_top,cell_area_um2,701371
+xcorr_top,cell_area_um2,695873
 xcorr_top,core_area_um2,9.8498e+06
 xcorr_top,die_area_um2,1.0678e+07
 xcorr_top,excepted_endpoints,2450
-xcorr_top,exceptions,3
-xcorr_top,hold_slack_ns,0.098179
+xcorr_top,exceptions,4
+xcorr_top,hold_slack_ns,0.082181
 xcorr_top,max_delays_ns,24.255
 xcorr_top,period_ns,8.51
-xcorr_top,power_mw,92.0322
-xcorr_top,setup_slack_ns,1.04145
-xcorr_top,synth_cells,26785
-xcorr_top,timed_endpoints,68427
-xcorr_top,wire_length_um,3.58043e+06
+xcorr_top,power_mw,94.7595
+xcorr_top,setup_slack_ns,0.839123
+xcorr_top,synth_cells,26777
+xcorr_top,timed_endpoints,68437
+xcorr_top,wire_length_um,3.56683e+06
