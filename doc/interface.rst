@@ -394,7 +394,8 @@ flops in the same cycle.
    * - ``dop_start``
      - in
      - 9
-     - start slot, modulo 512, where the first slot after reset is slot 0
+     - start slot, modulo 512, where the first slot after reset is slot 0; it
+       must lie from 256 slots before to 255 slots after the next ring write
    * - ``dop_tseg``
      - in
      - 6

@@ -288,7 +288,7 @@ partner one slot later, an early rejoin 112 slots after that and three pairs of
 129 slots, announced at slots 1, 113, 241, 242, 370, 371, 499 and 500 from the
 correlated start. Another follows it with a wrap past ``T + 16`` at slot 1
 (start -15), an early rejoin at 97 and three pairs up to slot 484, within the
-496 slots that the wrap's start leaves. A window of 520 slots would admit nine.
+496 slots that the wrap's start leaves. A window of 513 slots would admit nine.
 With ``INTEG_LEN`` at least 2 at most every second of them opens an
 integration, so the magnitude unit's queue of four pending dumps suffices.
 

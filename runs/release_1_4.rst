@@ -4,8 +4,9 @@ Release 1.4
 
 Release 1.4 is commit ``80d4676``. It mends five faults of release 1.3.1
 (``bb77487``) in the RTL and the constraints, each with a test that failed
-before the mend and passes after it, and both levels were laid out again from
-the RTL and signed off again. No ECO or metal-only patch was made for these
+before the mend and passes after it. Both levels were laid out again from the
+RTL and the whole sign-off ran at both levels: the partition passed it and the
+top failed it. No ECO or metal-only patch was made for these
 repairs, so no such script stands outside the build.
 
 .. list-table::

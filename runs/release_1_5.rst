@@ -4,7 +4,8 @@ Release 1.5
 
 Release 1.5 is commit ``63bcca2``. It holds the five repairs of release 1.4
 (``runs/release_1_4.rst``) and mends a sixth fault, found after release 1.4's
-run, and both levels were laid out again from the RTL and signed off. No ECO
+run. Both levels were laid out again from the RTL and the whole sign-off ran at
+both levels: the partition passed it and the top failed it. No ECO
 or metal-only patch was made for any of the six repairs, so no such script
 stands outside the build.
 
