@@ -19,6 +19,7 @@ module xcorr_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5843_0001;
   localparam int RESET_CYCLES = 8;
+  localparam int SETTLE_EDGES = 6;
   localparam int REPORT_MARGIN = 20000;
   localparam int SEGMENT_READY_SLOTS = 383;
 
@@ -161,6 +162,7 @@ module xcorr_tb;
   bit core_in_reset;
   bit axi_in_reset;
   bit core_reset_acted;
+  bit settling_reset;
   bit axi_reset_acted;
   longint core_reset_enter_edge;
   longint core_reset_exit_edge;
@@ -858,8 +860,22 @@ module xcorr_tb;
     if (!in_ready) fail($sformatf("%0s: in_ready still low 16 cycles after the core left reset", what));
   endtask
 
-  // both resets from time zero, released at a random point after exactly RESET_CYCLES rising edges
+  // Both resets from time zero for exactly RESET_CYCLES rising edges, high for
+  // SETTLE_EDGES edges, then low again and released at a random point after
+  // exactly RESET_CYCLES rising edges. A simulated flip-flop takes its
+  // asynchronous reset when the reset falls, or at a clock edge while it is low:
+  // a register behind a shut clock gate keeps its random power-up value when its
+  // reset synchronizer's output starts low, which the first reset cannot lower.
+  // The second reset lowers it from the ones that the settling edges shifted in.
   task automatic power_up();
+    settling_reset = 1;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    #(period_ns * RESET_CYCLES);
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    #(period_ns * SETTLE_EDGES);
+    settling_reset = 0;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
     #(period_ns * (RESET_CYCLES - 0.4) + period_ns * 0.8 * real'($urandom % 1000) / 1000.0);

@@ -408,7 +408,7 @@
   // time_mark stays high up to the edge at which the core leaves reset
   task automatic hold_mark_through_reset(input string what);
     mark_alone = 1;
-    while (!(core_in_reset && core_sync[2])) @(clk_tick);
+    while (!(core_in_reset && core_sync[2]) || settling_reset) @(clk_tick);
     mark_alone = 0;
     @(clk_tick);
     if (in_ready) fail({what, ": in_ready high at the edge that ends the core reset"});
