@@ -1,6 +1,6 @@
-==================================
+====================================
 Hand-off parasitics at their corners
-==================================
+====================================
 
 Up to release 1.0 the report and view stages extracted each corner with the
 kit's rules as they stand, at nominal RC, and the hand-off SPEF, the timing

@@ -73,7 +73,8 @@ cores' load on 15, and that cost the top's release run two checks (below).
    * - partition, whole run
      - SIGNOFF PASS, 29 checks
    * - partition, ``signoff run --release``
-     - SIGNOFF PASS, 30 checks; mutants 26 of 30 (86.7%) and 16 of 20   * - top, whole run
+     - SIGNOFF PASS, 30 checks; mutants 26 of 30 (86.7%) and 16 of 20
+   * - top, whole run
      - SIGNOFF FAIL, 28 checks passed (``lvs`` and ``drc`` among them);
        failed: ``gatesim`` (``axi`` at initial state seed 3); open:
        ``mutants`` (25 of 30, the row in ``signoff/pending``)
@@ -81,7 +82,8 @@ cores' load on 15, and that cost the top's release run two checks (below).
      - ``gatesim`` fails the same way; ``lvs`` ended in error because the
        partition's own run was not yet signed off when it looked, and
        ``drc`` because its checker was killed by the system while memory was
-       short; the rest that had run passed   * - own checks (``make extra-checks``)
+       short; the rest that had run passed
+   * - own checks (``make extra-checks``)
      - PASS: flat setup +0.727 ns and hold +0.056 ns in all four modes; EM
        9.3% (partition), 22.3% (top), 23.5% (flat); March C- on all 18
        macros in 5,144 cycles; 8 of 8 chains shift (3,872 to 3,877 flops);

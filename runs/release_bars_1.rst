@@ -1,6 +1,6 @@
-=====================================
+======================================
 Release bars on the layouts of be9f5b7
-=====================================
+======================================
 
 ``signoff run --release`` ran on both levels in a clean checkout of
 ``be9f5b7``, on the layouts that ``make signoff`` had built there (partition
