@@ -15,8 +15,8 @@ The tables of figures in this document are generated from the final build by
 parasitics of both levels, the sign-off reports and the results of the
 project's own checks. The first line of ``doc/integration_figures.rst`` names
 the build. The generator stops without writing where an input is missing or
-belongs to another layout. The figures here are those of release 1.5,
-commit ``63bcca2``, made with ``make integration-figures`` from the whole runs
+belongs to another layout. The figures here are those of release 1.6,
+commit ``8593da7``, made with ``make integration-figures`` from the whole runs
 in the checkout of the release run, because the top's ``signoff run
 --release`` did not pass. The top is not signed off at that release.
 
@@ -99,7 +99,7 @@ every register, where ``func`` bounds only its wire into the synchronizer. The
 ``capture`` model therefore carries setup (recovery) and hold (removal) arcs
 on ``rst_n``, and the chip times its scan capture with it. ``make
 check-views`` compares it with the layout in ``capture`` as well. In release
-1.5 every view lies within 9.5 ps of the layout at the slow corner and
+1.6 every view lies within 9.5 ps of the layout at the slow corner and
 4.4 ps at the fast, the ``capture`` model included, the top's arcs whose
 worst path meets a partition pin within 7.4 ps, and the ``rst_n`` recovery
 arc, whose worst path ends at ``u_part3/rst_n``, within 0.4 ps (release

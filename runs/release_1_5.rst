@@ -140,8 +140,10 @@ Partition survivors of the draw on this RTL, from the release run: 0
 accumulator SRAM's address bit 5 inverted), 13 (the BIST collar's
 ``compare`` stuck at 0), and in the control draw 91 (``order_ok``'s first
 term stuck at 1), 95 (``pass_ready`` stuck at 1 in ``buffer_free``), 96
-(``bist_ren_q`` stuck at 0) and 107 (``have_last_iseg``). They pass the bar
-and are not yet analysed in the testbench notes.
+(``bist_ren_q`` stuck at 0) and 107 (``have_last_iseg``). They pass the bar.
+The testbench notes hold a row for each of the eight, written for earlier
+draws that made the same change; this record did not read them again
+against the release 1.5 RTL.
 
 ``make signoff`` ended at 20:22 UTC with exit 2, on the top's verdict.
 Not run at this release: ``make handoff`` as one target, the merged DRC, the
