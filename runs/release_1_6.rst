@@ -111,6 +111,11 @@ targets ran one by one beside them, with at most 4 threads each.
        ``check-views``, ``spef-connected``, ``integration-figures``,
        ``spare-islands``, ``antenna-strict``, ``mbist-netlist`` and
        ``scan-shift``
+   * - ``make handoff THREADS=4`` (00:19 to 00:27)
+     - exit 0: every view of both levels in ``build/handoff``, with the view
+       and constraint checks passed
+   * - ``make antenna-strict THREADS=2`` (00:19 to 00:53)
+     - 0 markers on the top's GDS with the partitions merged (2,015 s)
    * - ``make integration-figures``
      - wrote ``doc/integration_figures.rst`` from the whole runs; its figures
        are those of release 1.5, with the top's verdict now OPEN
@@ -136,3 +141,6 @@ queue.
 The bench's runs took 57 s together in each level's whole run and 66 s in
 the partition's release run, over the 40 s that sign-off advises for gatesim
 and mutants. Sign-off notes it and fails nothing.
+
+A CI run of ``de4e65d``, the first commit of this record, in a clean clone
+passed 14 of 14 steps in 20 minutes.
