@@ -116,6 +116,9 @@ targets ran one by one beside them, with at most 4 threads each.
        and constraint checks passed
    * - ``make antenna-strict THREADS=2`` (00:19 to 00:53)
      - 0 markers on the top's GDS with the partitions merged (2,015 s)
+   * - ``make drc-extra-rules THREADS=4`` (00:19 to 01:24)
+     - PASS, 3 of 3 items in 3,887 s, with the partitions as signed-off black
+       boxes
    * - ``make integration-figures``
      - wrote ``doc/integration_figures.rst`` from the whole runs; its figures
        are those of release 1.5, with the top's verdict now OPEN
