@@ -145,5 +145,10 @@ The bench's runs took 57 s together in each level's whole run and 66 s in
 the partition's release run, over the 40 s that sign-off advises for gatesim
 and mutants. Sign-off notes it and fails nothing.
 
+Not run at this release: the merged DRC (``make drc-merged``, about 75
+minutes with the machine to itself), so its ``tool:`` row of release 1.3.1
+stands unchanged and is not checked against this layout. It was started once
+and stopped at once.
+
 A CI run of ``de4e65d``, the first commit of this record, in a clean clone
 passed 14 of 14 steps in 20 minutes.
