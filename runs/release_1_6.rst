@@ -150,5 +150,5 @@ minutes with the machine to itself), so its ``tool:`` row of release 1.3.1
 stands unchanged and is not checked against this layout. It was started once
 and stopped at once.
 
-A CI run of ``de4e65d``, the first commit of this record, in a clean clone
-passed 14 of 14 steps in 20 minutes.
+A CI run of ``393bdcd``, a commit of this record, in a clean clone passed 14
+of 14 steps in 12 minutes.
