@@ -395,7 +395,8 @@ flops in the same cycle.
      - in
      - 9
      - start slot, modulo 512, where the first slot after reset is slot 0; it
-       must lie from 256 slots before to 255 slots after the next ring write
+       must lie from 256 slots before to 255 slots after the next ring write,
+       which the design plan defines under Sample ring
    * - ``dop_tseg``
      - in
      - 6

@@ -139,7 +139,14 @@ Sample ring (partition, 512x32)
 -------------------------------
 
 Decimated sample *k* is written once to ring address ``k mod 512`` as
-``{I[15:0], Q[15:0]}``. Segment *s* starting at slot ``a`` needs samples
+``{I[15:0], Q[15:0]}``. The partition counts the slots written since reset, and
+the next write is the slot that this count names. The count rises at the 13th
+clock edge after the edge that takes a slot's eighth sample on ``smp_``, or at
+the 12th after the edge that takes the marked sample before which a shorter
+slot closes. A descriptor on ``dop_`` is read against the count as it stands
+after the edge that takes it, so at the ports the next write is the number of
+slots closed 13 or more edges before that edge (12 or more where a marked
+sample closed them). Segment *s* starting at slot ``a`` needs samples
 ``a`` to ``a + 382``. The partition lowers ``smp_ready`` while the distance
 from the oldest start still needed (the segment being correlated and every
 descriptor in the queue) to the next write is 504 or more, which leaves eight
